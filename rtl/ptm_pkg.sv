@@ -1,0 +1,37 @@
+package ptm_pkg;
+
+  // sizes
+  localparam int PORTS = 4;
+  localparam int BANKS = 16;
+  localparam int OCTAVES = 4;
+  localparam int LANES = 2 * PORTS;
+  localparam int WORD_BITS = 64;
+  localparam int ADDR_BITS = 8;
+  localparam int MAX_WIDTH_WORDS = 120;
+  localparam int WIDTH_BITS = 7;
+  localparam int HEIGHT_BITS = 11;
+  localparam int ROW_COUNT_BITS = 12;
+  localparam int TILE_ROW_BITS = 8;
+  localparam int COL_BITS = 9;
+  localparam int WRITE_QUEUE_DEPTH = 16;
+
+  // halo depth in pixel columns, 2 to 8
+  localparam int HALO_COLS = 4;
+
+  // band layout of each octave in every bank
+  localparam logic [7:0] BAND_BASE [OCTAVES] = '{8'd0, 8'd120, 8'd180, 8'd210};
+  localparam logic [7:0] BAND_HALF [OCTAVES] = '{8'd60, 8'd30, 8'd15, 8'd8};
+
+  function automatic logic [3:0] bank_of(input logic [1:0] octave, input logic [3:0] band_row, input logic word_parity);
+    logic [2:0] low;
+    low = band_row[2:0] + {octave, 1'b0};
+    return {word_parity, low};
+  endfunction
+
+  function automatic logic [7:0] address_of(input logic [1:0] octave, input logic band_half, input logic [5:0] word_pair);
+    logic [7:0] offset;
+    offset = band_half ? BAND_HALF[octave] : 8'd0;
+    return BAND_BASE[octave] + offset + {2'b00, word_pair};
+  endfunction
+
+endpackage
