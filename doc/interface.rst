@@ -221,7 +221,7 @@ Each request is answered by eight response rows, in request order for each port.
    * - figure
      - value
    * - request handshake to first response row (request whose rows are written at the handshake)
-     - ``rdN_rsp_valid`` is high from the 8th rising edge after the handshake edge, and the limit is 9
+     - the first row is sampled with ``rdN_rsp_valid`` high at the 8th rising edge after the handshake edge (limit 9)
    * - first to last row of a window, with ``rdN_rsp_ready`` high
      - 8 consecutive cycles
    * - back-to-back windows of one port, request offered while the previous window is read

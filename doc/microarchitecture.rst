@@ -155,9 +155,9 @@ Read pipeline
    * - 6
      - first crossbar level: pair merge and pixel shift, eight lanes
    * - 7
-     - second crossbar level in channel B, halo merge and masking, response register
+     - second crossbar level in channel B, halo merge and masking, response register (drives ``rdN_rsp_*``)
    * - 8
-     - ``rdN_rsp_valid`` high
+     - the engine takes the first row
 
 The grant is combinational from the lane request registers and the write entries, and is registered at edge 2. The same combinational grant holds every lane request register of a port that is not granted and pops the write queue, so the stall reaches all four generators and the tiler in one cycle. This is the design's critical loop and the floorplan puts the generators and the arbiter side by side.
 
