@@ -18,6 +18,27 @@ package ptm_pkg;
   // halo depth in pixel columns, 2 to 8
   localparam int HALO_COLS = 4;
 
+  // response rows a port may have granted and not yet taken
+  localparam int RESPONSE_DEPTH = 8;
+
+  // read lane of a port: 0 window, 1 parent
+  localparam int WINDOW_LANE = 0;
+  localparam int PARENT_LANE = 1;
+
+  // per-row control of one lane, from the generator to the crossbar and alignment
+  typedef struct packed {
+    logic [7:0] pixels;
+    logic [1:0] shift;
+    logic       left_odd;
+    logic       halo;
+    logic [2:0] halo_offset;
+  } lane_control_t;
+
+  typedef struct packed {
+    logic                error;
+    lane_control_t [1:0] lane;
+  } row_control_t;
+
   // band layout of each octave in every bank
   localparam logic [7:0] BAND_BASE [OCTAVES] = '{8'd0, 8'd120, 8'd180, 8'd210};
   localparam logic [7:0] BAND_HALF [OCTAVES] = '{8'd60, 8'd30, 8'd15, 8'd8};
