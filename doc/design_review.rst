@@ -115,7 +115,7 @@ The plan of the block was checked by working concrete cases through it and recom
    * - R21
      - A width written for a new stripe was applied at its frame start to windows of the old stripe that were still being read, and masked their pixels with the new width.
      - serious
-     - The frame start waits until every admitted window has been read from the banks, and the pixel masks are computed when each row is sent to the banks.
+     - The frame start waits until every admitted window has been read from the banks, and the pixel masks are computed when the generator sends each row to the arbiter.
      - ``width`` run with a width change while windows of the old stripe are read
    * - R22
      - The first AHB access after ``hresetn`` would have been lost, because a reset synchronizer kept the registers in reset for two more ``hclk`` cycles while the bus already ran.
