@@ -356,14 +356,14 @@ The fakeram obstructs M1 to M4, and M5 and M7 run north to south, so M6 is the o
    * - column 2: channel A's eight lanes to channel B (512), write entries (152), bank controls (104) and lane controls (64) to channel A
      - 832
      - 40%
-   * - column 3: channel A's lanes (512), write entries, bank controls and lane controls to channel B (320), row masks and tags on their way to the alignment units (160)
-     - 992
-     - 47%
-   * - column 4: the second crossbar level's eight lanes (512), row masks and tags (160)
-     - 672
-     - 32%
+   * - column 3: channel A's lanes (512), write entries, bank controls and lane controls to channel B (320), row controls on their way to the alignment units (124)
+     - 956
+     - 46%
+   * - column 4: the second crossbar level's eight lanes (512), row controls (124)
+     - 636
+     - 30%
 
-The registered requests, the ready and the queue credits between the east strip and the generators (about 110 wires) run through the north strip, which has 256 M6 and 342 M4 tracks outside the macros. Global-route overflow over the columns is read from the trial placement.
+A row control is the 31-bit ``row_control_t`` of ``ptm_pkg`` (pixel mask, shift, halo use and error for both lanes), 124 wires for the four ports. The registered requests, the ready and the queue credits between the east strip and the generators (about 110 wires) run through the north strip, which has 256 M6 and 342 M4 tracks outside the macros. Global-route overflow over the columns is read from the trial placement.
 
 Pins
 ~~~~
