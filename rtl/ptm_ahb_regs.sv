@@ -33,4 +33,235 @@ module ptm_ahb_regs (
   input  logic [3:0]                          status_events
 );
 
+  import ptm_pkg::*;
+
+  // word offsets
+  localparam logic [9:0] CTRL        = 10'h000;
+  localparam logic [9:0] WIDTH       = 10'h001;
+  localparam logic [9:0] HEIGHT      = 10'h002;
+  localparam logic [9:0] IRQ_ENABLE  = 10'h003;
+  localparam logic [9:0] IRQ_STATUS  = 10'h004;
+  localparam logic [9:0] STATUS      = 10'h005;
+  localparam logic [9:0] FRAME_COUNT = 10'h006;
+  localparam logic [9:0] ROWS        = 10'h008;
+  localparam logic [9:0] GRANT       = 10'h010;
+  localparam logic [9:0] STALL       = 10'h014;
+
+  logic        reset;
+  logic        phase_write;
+  logic        phase_read;
+  logic [9:0]  phase_address;
+
+  logic        ctrl_enable;
+  logic [3:0]  ctrl_port_hold;
+  logic [6:0]  width;
+  logic [10:0] height;
+  logic [3:0]  irq_enable;
+  logic [3:0]  irq_status;
+  logic [3:0]  irq_enable_next;
+  logic [3:0]  irq_status_next;
+
+  logic        write_ctrl;
+  logic        write_width;
+  logic        write_height;
+  logic        config_written;
+  logic        config_dirty;
+  logic        config_ack_sync;
+  logic        config_want_sync;
+  logic        settled;
+  logic        send;
+  logic        held_clk;
+
+  logic        status_req_sync;
+  logic        capture;
+  logic        captured;
+  logic        shadow_valid;
+  logic        shadow_clk;
+  logic [PORTS-1:0][31:0]   shadow_grant;
+  logic [PORTS-1:0][31:0]   shadow_stall;
+  logic [OCTAVES-1:0][11:0] shadow_rows;
+  logic [15:0] shadow_frame_count;
+  logic [3:0]  shadow_flags;
+  logic [3:0]  shadow_events;
+  logic [31:0] read_value;
+
+  assign reset = ~hresetn & ~test_mode;
+
+  assign hreadyout = 1'b1;
+  assign hresp = 1'b0;
+
+  // address phase
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      phase_write <= 1'b0;
+      phase_read <= 1'b0;
+      phase_address <= '0;
+    end else begin
+      phase_write <= hsel & htrans[1] & hready & hwrite & (hsize == 3'd2);
+      phase_read <= hsel & htrans[1] & hready & ~hwrite;
+      phase_address <= haddr[11:2];
+    end
+  end
+
+  // configuration and interrupt registers
+  assign write_ctrl = phase_write & (phase_address == CTRL);
+  assign write_width = phase_write & (phase_address == WIDTH) & (hwdata[6:0] != 7'd0) & (hwdata[6:0] <= 7'd120);
+  assign write_height = phase_write & (phase_address == HEIGHT) & (hwdata[10:4] != 7'd0);
+  assign config_written = write_ctrl | write_width | write_height;
+
+  // an event that arrives with a clear of the same bit wins
+  assign irq_enable_next = (phase_write & (phase_address == IRQ_ENABLE)) ? hwdata[3:0] : irq_enable;
+  assign irq_status_next = (irq_status & ~((phase_write & (phase_address == IRQ_STATUS)) ? hwdata[3:0] : 4'd0)) |
+                           (captured ? shadow_events : 4'd0);
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      ctrl_enable <= 1'b0;
+      ctrl_port_hold <= '0;
+      width <= 7'd120;
+      height <= 11'd1080;
+      irq_enable <= '0;
+      irq_status <= '0;
+      irq <= 1'b0;
+    end else begin
+      if (write_ctrl) begin
+        ctrl_enable <= hwdata[0];
+        ctrl_port_hold <= hwdata[7:4];
+      end
+      if (write_width) begin
+        width <= hwdata[6:0];
+      end
+      if (write_height) begin
+        height <= hwdata[10:0];
+      end
+      irq_enable <= irq_enable_next;
+      irq_status <= irq_status_next;
+      irq <= |(irq_enable_next & irq_status_next);
+    end
+  end
+
+  // configuration crossing, register side
+  ptm_sync u_config_ack_sync (
+    .clk      (hclk),
+    .reset    (reset),
+    .async_in (config_ack),
+    .sync_out (config_ack_sync)
+  );
+
+  ptm_sync u_config_want_sync (
+    .clk      (hclk),
+    .reset    (reset),
+    .async_in (config_want),
+    .sync_out (config_want_sync)
+  );
+
+  // The core may still capture the held set for about three clk cycles after a reset here
+  // drops the request, so the first new set after a reset is loaded one cycle later.
+  assign send = ~config_req & ~config_ack_sync & (config_dirty | config_want_sync) & settled;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      settled <= 1'b0;
+      config_req <= 1'b0;
+      config_dirty <= 1'b0;
+    end else begin
+      settled <= 1'b1;
+      if (send) begin
+        config_req <= 1'b1;
+      end else if (config_ack_sync) begin
+        config_req <= 1'b0;
+      end
+      config_dirty <= (config_dirty & ~send) | config_written;
+    end
+  end
+
+  ptm_clock_gate u_held_gate (
+    .clk         (hclk),
+    .enable      (send),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    config_enable <= ctrl_enable;
+    config_port_hold <= ctrl_port_hold;
+    config_width <= width;
+    config_height <= height;
+  end
+
+  // status crossing, register side
+  ptm_sync u_status_req_sync (
+    .clk      (hclk),
+    .reset    (reset),
+    .async_in (status_req),
+    .sync_out (status_req_sync)
+  );
+
+  assign capture = status_req_sync & ~status_ack;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      status_ack <= 1'b0;
+      captured <= 1'b0;
+      shadow_valid <= 1'b0;
+    end else begin
+      if (capture) begin
+        status_ack <= 1'b1;
+      end else if (~status_req_sync) begin
+        status_ack <= 1'b0;
+      end
+      captured <= capture;
+      if (capture) begin
+        shadow_valid <= 1'b1;
+      end
+    end
+  end
+
+  // the snapshot is held by the core until acknowledged, so it is loaded unqualified
+  ptm_clock_gate u_shadow_gate (
+    .clk         (hclk),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    shadow_grant <= status_grant;
+    shadow_stall <= status_stall;
+    shadow_rows <= status_rows;
+    shadow_frame_count <= status_frame_count;
+    shadow_flags <= status_flags;
+    shadow_events <= status_events;
+  end
+
+  // read data
+  always_comb begin
+    read_value = '0;
+    case (phase_address)
+      CTRL:        read_value = {24'd0, ctrl_port_hold, 3'd0, ctrl_enable};
+      WIDTH:       read_value = {25'd0, width};
+      HEIGHT:      read_value = {21'd0, height};
+      IRQ_ENABLE:  read_value = {28'd0, irq_enable};
+      IRQ_STATUS:  read_value = {28'd0, irq_status};
+      STATUS:      read_value = {28'd0, shadow_flags};
+      FRAME_COUNT: read_value = {16'd0, shadow_frame_count};
+      default: begin
+        for (int k = 0; k < 4; k++) begin
+          if (phase_address == ROWS + 10'(k)) begin
+            read_value = {20'd0, shadow_rows[k]};
+          end
+          if (phase_address == GRANT + 10'(k)) begin
+            read_value = shadow_grant[k];
+          end
+          if (phase_address == STALL + 10'(k)) begin
+            read_value = shadow_stall[k];
+          end
+        end
+      end
+    endcase
+  end
+
+  // status registers read zero until the first snapshot after a reset
+  assign hrdata = (phase_read & (shadow_valid | (phase_address < STATUS))) ? read_value : 32'd0;
+
 endmodule

@@ -41,4 +41,203 @@ module ptm_ctrl (
   input  logic                                overflow
 );
 
+  import ptm_pkg::*;
+
+  logic        config_req_sync;
+  logic        capture;
+  logic        captured;
+  logic        received_clk;
+  logic        received_enable;
+  logic [3:0]  received_port_hold;
+  logic [6:0]  received_width;
+  logic [10:0] received_height;
+
+  logic        start_frame;
+  logic        apply;
+  logic        applied_clk;
+  logic        frame_open;
+  logic        frame_complete;
+  logic        rows_complete;
+  logic        frame_done;
+  logic [15:0] frame_count;
+
+  logic [PORTS-1:0][31:0] grant_count;
+  logic [PORTS-1:0][31:0] stall_count;
+  logic [3:0]  new_events;
+  logic [3:0]  pending_events;
+  logic        status_ack_sync;
+  logic [3:0]  settle_count;
+  logic        settled;
+  logic        snapshot;
+  logic        snapshot_clk;
+
+  // configuration crossing, core side
+  ptm_sync u_config_req_sync (
+    .clk      (clk),
+    .reset    (core_reset),
+    .async_in (config_req),
+    .sync_out (config_req_sync)
+  );
+
+  assign capture = config_req_sync & ~config_ack;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      config_ack <= 1'b0;
+      config_want <= 1'b1;
+      captured <= 1'b0;
+    end else begin
+      if (capture) begin
+        config_ack <= 1'b1;
+      end else if (~config_req_sync) begin
+        config_ack <= 1'b0;
+      end
+      if (capture) begin
+        config_want <= 1'b0;
+      end
+      captured <= capture;
+    end
+  end
+
+  // the received set is held by the register side until acknowledged, so it is loaded unqualified
+  ptm_clock_gate u_received_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_mode),
+    .gated_clk   (received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
+    received_enable <= config_enable;
+    received_port_hold <= config_port_hold;
+    received_width <= config_width;
+    received_height <= config_height;
+  end
+
+  // applied configuration
+  assign start_frame = frame_start_request & ~frame_restart & core_ready & drained & ~(|window_active) &
+                       (~frame_open | (&(~port_hold | last_admitted)));
+  assign apply = start_frame | (captured & ~core_ready);
+
+  ptm_clock_gate u_applied_gate (
+    .clk         (clk),
+    .enable      (apply | core_reset),
+    .test_enable (test_mode),
+    .gated_clk   (applied_clk)
+  );
+
+  always_ff @(posedge applied_clk) begin
+    if (core_reset) begin
+      cfg_enable <= 1'b0;
+      port_hold <= '0;
+      cfg_width <= '0;
+      cfg_height <= '0;
+    end else begin
+      cfg_enable <= received_enable;
+      port_hold <= received_port_hold;
+      cfg_width <= received_width;
+      cfg_height <= received_height;
+    end
+  end
+
+  // frame start and completion
+  assign rows_complete = (rows_written[0] == {1'b0, cfg_height}) &
+                         (rows_written[1] == {2'b00, cfg_height[10:1]}) &
+                         (rows_written[2] == {3'b000, cfg_height[10:2]}) &
+                         (rows_written[3] == {4'b0000, cfg_height[10:3]});
+  assign frame_done = frame_open & ~frame_complete & rows_complete;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_ready <= 1'b0;
+      frame_restart <= 1'b0;
+      admit_hold <= 1'b0;
+      frame_open <= 1'b0;
+      frame_complete <= 1'b0;
+      frame_count <= '0;
+    end else begin
+      if (captured) begin
+        core_ready <= 1'b1;
+      end
+      frame_restart <= start_frame;
+      admit_hold <= frame_start_request & ~start_frame & ~frame_restart;
+      if (start_frame) begin
+        frame_open <= received_enable;
+        frame_complete <= 1'b0;
+      end else if (frame_done) begin
+        frame_complete <= 1'b1;
+        frame_count <= frame_count + 16'd1;
+      end
+    end
+  end
+
+  // status counters
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      grant_count <= '0;
+      stall_count <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (port_granted[p]) begin
+          grant_count[p] <= grant_count[p] + 32'd1;
+        end
+        if (port_stalled[p]) begin
+          stall_count[p] <= stall_count[p] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // status crossing, core side
+  ptm_sync u_status_ack_sync (
+    .clk      (clk),
+    .reset    (core_reset),
+    .async_in (status_ack),
+    .sync_out (status_ack_sync)
+  );
+
+  // After a core reset the register side may still be sampling the last snapshot, so the
+  // first new one waits 15 cycles, more than three hclk periods.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      settle_count <= '0;
+    end else if (~settled) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign settled = &settle_count;
+  assign snapshot = ~status_req & ~status_ack_sync & settled;
+  assign new_events = {|read_error, overflow, framing_error, frame_done};
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      status_req <= 1'b0;
+      pending_events <= '0;
+    end else begin
+      if (snapshot) begin
+        status_req <= 1'b1;
+      end else if (status_ack_sync) begin
+        status_req <= 1'b0;
+      end
+      pending_events <= snapshot ? 4'd0 : pending_events | new_events;
+    end
+  end
+
+  ptm_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot),
+    .test_enable (test_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    status_grant <= grant_count;
+    status_stall <= stall_count;
+    status_rows <= rows_written;
+    status_frame_count <= frame_count;
+    status_flags <= {cfg_enable, frame_complete, frame_open, core_ready};
+    status_events <= pending_events | new_events;
+  end
+
 endmodule
