@@ -83,6 +83,8 @@ module ptm_ahb_regs (
   logic [15:0] shadow_frame_count;
   logic [3:0]  shadow_flags;
   logic [3:0]  shadow_events;
+  logic        config_busy;
+  logic [31:0] status_value;
   logic [31:0] read_value;
 
   assign reset = ~hresetn & ~test_mode;
@@ -234,34 +236,44 @@ module ptm_ahb_regs (
     shadow_events <= status_events;
   end
 
-  // read data
+  // status registers read zero until the first snapshot after a reset
+  assign config_busy = config_dirty | config_req;
+
   always_comb begin
-    read_value = '0;
+    status_value = '0;
     case (phase_address)
-      CTRL:        read_value = {24'd0, ctrl_port_hold, 3'd0, ctrl_enable};
-      WIDTH:       read_value = {25'd0, width};
-      HEIGHT:      read_value = {21'd0, height};
-      IRQ_ENABLE:  read_value = {28'd0, irq_enable};
-      IRQ_STATUS:  read_value = {28'd0, irq_status};
-      STATUS:      read_value = {28'd0, shadow_flags};
-      FRAME_COUNT: read_value = {16'd0, shadow_frame_count};
+      STATUS:      status_value = {28'd0, shadow_flags};
+      FRAME_COUNT: status_value = {16'd0, shadow_frame_count};
       default: begin
         for (int k = 0; k < 4; k++) begin
           if (phase_address == ROWS + 10'(k)) begin
-            read_value = {20'd0, shadow_rows[k]};
+            status_value = {20'd0, shadow_rows[k]};
           end
           if (phase_address == GRANT + 10'(k)) begin
-            read_value = shadow_grant[k];
+            status_value = shadow_grant[k];
           end
           if (phase_address == STALL + 10'(k)) begin
-            read_value = shadow_stall[k];
+            status_value = shadow_stall[k];
           end
         end
       end
     endcase
   end
 
-  // status registers read zero until the first snapshot after a reset
-  assign hrdata = (phase_read & (shadow_valid | (phase_address < STATUS))) ? read_value : 32'd0;
+  // read data
+  always_comb begin
+    read_value = shadow_valid ? status_value : 32'd0;
+    case (phase_address)
+      CTRL:        read_value = {24'd0, ctrl_port_hold, 3'd0, ctrl_enable};
+      WIDTH:       read_value = {25'd0, width};
+      HEIGHT:      read_value = {21'd0, height};
+      IRQ_ENABLE:  read_value = {28'd0, irq_enable};
+      IRQ_STATUS:  read_value = {28'd0, irq_status};
+      STATUS:      read_value[4] = config_busy;
+      default:     ;
+    endcase
+  end
+
+  assign hrdata = phase_read ? read_value : 32'd0;
 
 endmodule
