@@ -84,6 +84,7 @@ module ptm_ahb_regs (
   logic [3:0]  shadow_flags;
   logic [3:0]  shadow_events;
   logic        config_busy;
+  logic        carries_write;
   logic [31:0] status_value;
   logic [31:0] read_value;
 
@@ -177,6 +178,15 @@ module ptm_ahb_regs (
     end
   end
 
+  // a set sent only because the core asked for one is not a written configuration
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      carries_write <= 1'b0;
+    end else if (send) begin
+      carries_write <= config_dirty;
+    end
+  end
+
   ptm_clock_gate u_held_gate (
     .clk         (hclk),
     .enable      (send),
@@ -236,9 +246,9 @@ module ptm_ahb_regs (
     shadow_events <= status_events;
   end
 
-  // status registers read zero until the first snapshot after a reset
-  assign config_busy = config_dirty | config_req;
+  assign config_busy = config_dirty | (config_req & carries_write);
 
+  // status registers read zero until the first snapshot after a reset
   always_comb begin
     status_value = '0;
     case (phase_address)
