@@ -166,6 +166,8 @@ module ptm_ctrl (
         frame_complete <= 1'b0;
       end else if (frame_done) begin
         frame_complete <= 1'b1;
+      end
+      if (frame_done) begin
         frame_count <= frame_count + 16'd1;
       end
     end

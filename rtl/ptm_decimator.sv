@@ -19,11 +19,11 @@ module ptm_decimator (
   output logic                                decimator_idle
 );
 
-  // One beat enters per cycle and every stage advances unconditionally. A beat is taken
-  // only when the write queue has room for four words beyond every word still in flight.
-  // Line memory 1 serves octave 1 three cycles after a beat enters and octave 2 six cycles
-  // after, so a beat with an octave-1 access waits while the beat three cycles ahead of it
-  // carries an octave-2 access.
+  // Every stage advances in every cycle, and a beat is taken only when the write queue has
+  // room for four words beyond those still in flight. Line memory 1 serves octave 1 three
+  // cycles after a beat is taken and octave 2 six cycles after, and the octave 3 word leaves
+  // nine cycles after. A beat waits while it would meet an earlier beat on line memory 1 or
+  // at the output, so at most one word of octaves 1 to 3 leaves in any cycle.
 
   function automatic logic [7:0] pixel_mean(input logic [8:0] left, input logic [8:0] right);
     return 8'(({1'b0, left} + {1'b0, right} + 10'd2) >> 2);
@@ -77,6 +77,7 @@ module ptm_decimator (
   logic [6:0]  c_column;
   logic        c_last;
   logic        c_has_octave2;
+  logic        c_has_octave3;
   logic [31:0] c_half;
   logic [31:0] hold1;
   logic        c_emit;
@@ -103,6 +104,7 @@ module ptm_decimator (
   logic [9:1]  f_row;
   logic [5:0]  f_column;
   logic        f_last;
+  logic        f_has_octave3;
   logic [31:0] f_half;
   logic [31:0] hold2;
   logic        f_emit;
@@ -151,7 +153,9 @@ module ptm_decimator (
   assign has_octave2 = (&beat_row[1:0]) & ((&beat_column[1:0]) | beat_row_last);
   assign has_octave3 = (&beat_row[2:0]) & ((&beat_column[2:0]) | beat_row_last);
   assign room = ({1'b0, queue_count} + {1'b0, reserved}) <= 6'd12;
-  assign clash = has_octave1 & c_valid & c_has_octave2;
+  assign clash = (has_octave1 & c_valid & c_has_octave2) |
+                 (has_octave2 & c_valid & c_has_octave3) |
+                 (has_octave1 & f_valid & f_has_octave3);
   assign beat_ready = room & ~clash & ~core_reset;
   assign accept = beat_valid & beat_ready;
 
@@ -229,6 +233,7 @@ module ptm_decimator (
   end
 
   assign c_has_octave2 = c_row[1] & ((&c_column[1:0]) | c_last);
+  assign c_has_octave3 = (&c_row[2:1]) & ((&c_column[2:0]) | c_last);
   assign c_half = half_word(c_sums);
   assign c_emit = c_valid & (c_column[0] | c_last);
   assign c_word = c_column[0] ? {c_half, hold1} : {32'd0, c_half};
@@ -317,6 +322,7 @@ module ptm_decimator (
     f_last <= e_last;
   end
 
+  assign f_has_octave3 = f_row[1] & ((&f_column[1:0]) | f_last);
   assign f_half = half_word(f_sums);
   assign f_emit = f_valid & (f_column[0] | f_last);
   assign f_word = f_column[0] ? {f_half, hold2} : {32'd0, f_half};

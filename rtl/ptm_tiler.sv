@@ -28,7 +28,8 @@ module ptm_tiler (
 
   // The queue is a 14-entry ring behind the two offer registers. New words always enter
   // the ring and the offer registers refill from its head, so the late grant from the
-  // arbiter steers only the offer registers and the ring pointers.
+  // arbiter steers only the offer registers and the ring pointers. The decimator sends at
+  // most one word of octaves 1 to 3 in a cycle besides the octave 0 word.
 
   localparam int RING = WRITE_QUEUE_DEPTH - 2;
 
@@ -48,7 +49,7 @@ module ptm_tiler (
     return sum >= 5'(RING) ? 4'(sum - 5'(RING)) : sum[3:0];
   endfunction
 
-  entry_t              incoming [OCTAVES];
+  entry_t              incoming [2];
   entry_t              ring [RING];
   logic [3:0]          ring_head;
   logic [3:0]          ring_tail;
@@ -61,10 +62,13 @@ module ptm_tiler (
   logic [OCTAVES-1:0]  raise;
   logic [OCTAVES-1:0]  release_half;
   logic [OCTAVES-1:0]  row_done;
+  logic [OCTAVES-1:0]  released;
+  logic [OCTAVES-1:0]  rows_done;
 
   logic [OCTAVES-1:0][1:0] busy;
-  logic [2:0]          new_words;
-  logic [2:0]          new_before [OCTAVES];
+  logic                upper_valid;
+  logic [1:0]          upper_octave;
+  logic [1:0]          new_words;
   entry_t              ring_first;
   entry_t              ring_second;
   logic                granted;
@@ -74,34 +78,41 @@ module ptm_tiler (
   logic [2:0][1:0]     next_full;
   logic [2:0][1:0]     next_ok;
   logic [2:0][1:0]     ring_pops;
+  logic [2:0][3:0]     next_head;
+  logic [2:0][3:0]     next_ring_count;
   logic [1:0]          outcome;
+  logic [4:0]          count_kept;
+  logic [4:0]          count_granted;
 
-  // words of the decimator, oldest octave first
-  always_comb begin
-    for (int o = 0; o < OCTAVES; o++) begin
-      incoming[o].bank = bank_of(2'(o), word_row[o][3:0], word_column[o][0]);
-      incoming[o].address = address_of(2'(o), word_row[o][3], word_column[o][6:1]);
-      incoming[o].data = word_data[o];
-      incoming[o].octave = 2'(o);
-      incoming[o].half = word_row[o][3];
-      incoming[o].tile_start = (word_row[o][2:0] == 3'd0) & (word_column[o] == 7'd0) & (word_row[o][10:4] != 7'd0);
-      incoming[o].row_last = word_row_last[o];
-    end
-  end
+  // words of the decimator
+  assign upper_valid = |word_valid[3:1];
+  assign upper_octave = word_valid[1] ? 2'd1 : word_valid[2] ? 2'd2 : 2'd3;
 
-  always_comb begin
-    new_words = 3'd0;
-    for (int o = OCTAVES - 1; o >= 0; o--) begin
-      new_before[o] = new_words;
-      new_words = new_words + {2'b00, word_valid[o]};
-    end
-  end
+  function automatic entry_t new_entry(input logic [1:0] octave, input logic [10:0] row, input logic [6:0] column,
+                                       input logic [63:0] data, input logic row_last);
+    entry_t entry;
+    entry.bank = bank_of(octave, row[3:0], column[0]);
+    entry.address = address_of(octave, row[3], column[6:1]);
+    entry.data = data;
+    entry.octave = octave;
+    entry.half = row[3];
+    entry.tile_start = (row[2:0] == 3'd0) & (column == 7'd0) & (row[10:4] != 7'd0);
+    entry.row_last = row_last;
+    return entry;
+  endfunction
+
+  assign incoming[0] = new_entry(2'd0, word_row[0], word_column[0], word_data[0], word_row_last[0]);
+  assign incoming[1] = new_entry(upper_octave, word_row[upper_octave], word_column[upper_octave],
+                                 word_data[upper_octave], word_row_last[upper_octave]);
+  assign new_words = {1'b0, word_valid[0]} + {1'b0, upper_valid};
 
   // ring
   always_ff @(posedge clk) begin
-    for (int o = 0; o < OCTAVES; o++) begin
-      if (word_valid[o]) begin
-        ring[ring_step(ring_tail, new_before[o])] <= incoming[o];
+    for (int i = 0; i < RING; i++) begin
+      if ((4'(i) == ring_tail) & (word_valid[0] | upper_valid)) begin
+        ring[i] <= word_valid[0] ? incoming[0] : incoming[1];
+      end else if ((4'(i) == ring_step(ring_tail, 3'd1)) & word_valid[0] & upper_valid) begin
+        ring[i] <= incoming[1];
       end
     end
   end
@@ -159,6 +170,8 @@ module ptm_tiler (
           ring_pops[g] = ring_count > 4'd1 ? 2'd2 : {1'b0, ring_count != 4'd0};
         end
       end
+      next_head[g] = ring_step(ring_head, {1'b0, ring_pops[g]});
+      next_ring_count[g] = ring_count + {2'b00, new_words} - {2'b00, ring_pops[g]};
       next_ok[g][0] = next_full[g][0] & release_ok(next_offer[g][0].tile_start, next_offer[g][0].octave, next_offer[g][0].half);
 
       // the younger word passes an older one of its octave only within one row and tile row
@@ -167,8 +180,11 @@ module ptm_tiler (
     end
   end
 
+  // the grant arrives late in the cycle and only selects among finished candidates
   assign outcome = wr_grant[0] ? 2'd1 : wr_grant[1] ? 2'd2 : 2'd0;
   assign granted = |wr_grant;
+  assign count_kept = count + {3'b000, new_words};
+  assign count_granted = count_kept - 5'd1;
 
   always_ff @(posedge clk) begin
     offer <= next_offer[outcome];
@@ -185,10 +201,10 @@ module ptm_tiler (
     end else begin
       offer_full <= next_full[outcome];
       offer_ok <= next_ok[outcome];
-      ring_head <= ring_step(ring_head, {1'b0, ring_pops[outcome]});
-      ring_tail <= ring_step(ring_tail, new_words);
-      ring_count <= ring_count + {1'b0, new_words} - {2'b00, ring_pops[outcome]};
-      count <= count + {2'b00, new_words} - {4'd0, granted};
+      ring_head <= next_head[outcome];
+      ring_tail <= ring_step(ring_tail, {1'b0, new_words});
+      ring_count <= next_ring_count[outcome];
+      count <= granted ? count_granted : count_kept;
     end
   end
 
@@ -204,7 +220,7 @@ module ptm_tiler (
     end
   end
 
-  // retirement and row counts
+  // retirement and row counts, a cycle after the grant so that the grant meets only a register
   always_comb begin
     for (int o = 0; o < OCTAVES; o++) begin
       raise[o] = ~raised[o] & ((offer_full[0] & offer[0].tile_start & (offer[0].octave == 2'(o))) |
@@ -218,6 +234,16 @@ module ptm_tiler (
 
   always_ff @(posedge clk) begin
     if (core_reset | frame_restart) begin
+      released <= '0;
+      rows_done <= '0;
+    end else begin
+      released <= release_half;
+      rows_done <= row_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | frame_restart) begin
       raised <= '0;
       tile_retired <= '0;
       rows_written <= '0;
@@ -226,10 +252,10 @@ module ptm_tiler (
         if (raise[o]) begin
           raised[o] <= 1'b1;
           tile_retired[o] <= tile_retired[o] + 8'd1;
-        end else if (release_half[o]) begin
+        end else if (released[o]) begin
           raised[o] <= 1'b0;
         end
-        if (row_done[o]) begin
+        if (rows_done[o]) begin
           rows_written[o] <= rows_written[o] + 12'd1;
         end
       end
@@ -240,7 +266,7 @@ module ptm_tiler (
     if (core_reset) begin
       drained <= 1'b0;
     end else begin
-      drained <= (count == 5'd0) & decimator_idle;
+      drained <= (count == 5'd0) & decimator_idle & ~(|rows_done);
     end
   end
 
