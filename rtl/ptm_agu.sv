@@ -39,13 +39,16 @@ module ptm_agu
 );
 
   localparam int POSITION_BITS = 13;
+  localparam int LIMIT_BITS = 10;
   localparam int CREDIT_BITS = $clog2(RESPONSE_DEPTH + 1);
 
   typedef logic signed [POSITION_BITS-1:0] position_t;
+  typedef logic signed [LIMIT_BITS-1:0] limit_t;
 
-  // one lane of an admitted window, as needed for every row
+  // one lane of an admitted window, as needed for every line
   typedef struct packed {
     logic [7:0]                rows;
+    logic [7:0]                reads;
     logic [7:0]                pixels;
     logic [2:0]                pair;
     logic                      word_even;
@@ -65,6 +68,38 @@ module ptm_agu
     lane_window_t [1:0]      lane;
   } window_t;
 
+  // bounds on col and row of one octave's requests, registered so that admission only compares
+  typedef struct packed {
+    limit_t window_left;
+    limit_t window_right;
+    limit_t parent_left;
+    limit_t parent_right;
+    limit_t window_tiles;
+    limit_t parent_tiles;
+  } limits_t;
+
+  function automatic limits_t octave_limits(input logic [1:0] octave, input logic [WIDTH_BITS-1:0] width,
+                                            input logic [HEIGHT_BITS-1:0] height);
+    logic [LIMIT_BITS-1:0] window_pixels;
+    logic [LIMIT_BITS-1:0] parent_pixels;
+    logic [LIMIT_BITS-1:0] window_quads;
+    logic [LIMIT_BITS-1:0] parent_words;
+    logic [HEIGHT_BITS:0]  window_height;
+    logic [HEIGHT_BITS:0]  parent_height;
+    window_pixels = {width, 3'b000} >> octave;
+    parent_pixels = {width, 3'b000} >> (3'(octave) + 3'd1);
+    window_height = {1'b0, height >> octave};
+    parent_height = {1'b0, height >> (3'(octave) + 3'd1)};
+    window_quads = (window_pixels + 10'd3) >> 2;
+    parent_words = (parent_pixels + 10'd7) >> 3;
+    octave_limits.window_left = window_quads;
+    octave_limits.window_right = window_quads - 10'd1;
+    octave_limits.parent_left = ((parent_pixels + 10'd1) >> 1) + 10'd2;
+    octave_limits.parent_right = (parent_words << 2) - 10'd2;
+    octave_limits.window_tiles = LIMIT_BITS'((window_height + 12'd7) >> 3);
+    octave_limits.parent_tiles = LIMIT_BITS'((parent_height + 12'd3) >> 2) + 10'd1;
+  endfunction
+
   // bit k set when start + k lies in [0, limit)
   function automatic logic [7:0] span_mask(input position_t start, input logic [HEIGHT_BITS-1:0] limit);
     position_t room;
@@ -74,41 +109,45 @@ module ptm_agu
     end
   endfunction
 
-  // banks of one row of a lane
-  function automatic logic [BANKS-1:0] row_banks(input logic [2:0] first_pair, input logic word_even, input logic word_odd,
-                                                 input logic row_read, input logic [2:0] row);
+  // steps k from the last window's col at which the halo covers the left word of a lane
+  function automatic logic [3:0] halo_steps(input int scale, input logic [2:0] skip);
+    for (int k = 0; k < 4; k++) begin
+      halo_steps[k] = 8 - HALO_COLS <= scale * k && scale * k <= int'(skip);
+    end
+  endfunction
+
+  // banks of one line of a lane
+  function automatic logic [BANKS-1:0] line_banks(input logic [2:0] first_pair, input logic word_even, input logic word_odd,
+                                                  input logic line_read, input logic [2:0] line);
     logic [2:0] pair;
     logic [7:0] pair_bit;
-    pair = first_pair + row;
+    pair = first_pair + line;
     pair_bit = 8'b1 << pair;
-    row_banks = {pair_bit & {8{word_odd & row_read}}, pair_bit & {8{word_even & row_read}}};
+    line_banks = {pair_bit & {8{word_odd & line_read}}, pair_bit & {8{word_even & line_read}}};
   endfunction
 
-  // band rows of a lane that still take a bank access
-  function automatic logic [7:0] rows_read(input logic [7:0] rows, input logic word_even, input logic word_odd, input logic [7:0] remaining);
-    rows_read = rows & remaining & {8{word_even | word_odd}};
-  endfunction
-
-  // band halves of each octave that a window still reads
-  function automatic logic [OCTAVES-1:0][1:0] halves_read(input logic [1:0] octave, input logic window_half, input logic [1:0] parent_half,
-                                                          input logic [7:0] window_rows, input logic [7:0] parent_rows);
+  // band halves of each octave read by the lines of reads
+  function automatic logic [OCTAVES-1:0][1:0] halves_read(input logic [1:0] octave, input logic window_half,
+                                                          input logic [1:0] parent_half, input logic [7:0] window_reads,
+                                                          input logic [7:0] parent_reads);
     logic [1:0] parent_octave;
     parent_octave = octave + 2'd1;
     halves_read = '0;
-    halves_read[octave][window_half] = |window_rows;
-    halves_read[parent_octave][parent_half[0]] |= |parent_rows[3:0];
-    halves_read[parent_octave][parent_half[1]] |= |parent_rows[7:4];
+    halves_read[octave][window_half] = |window_reads;
+    halves_read[parent_octave][parent_half[0]] |= |parent_reads[3:0];
+    halves_read[parent_octave][parent_half[1]] |= |parent_reads[7:4];
   endfunction
 
   // request register
-  logic                      request_full;
-  logic                      ready_q;
-  logic [1:0]                request_octave;
+  logic                       request_full;
+  logic                       ready_q;
+  logic [1:0]                 request_octave;
   logic signed [COL_BITS-1:0] request_col;
-  logic [TILE_ROW_BITS-1:0]  request_row;
-  logic                      request_last;
-  logic                      take;
-  logic                      admit;
+  logic [TILE_ROW_BITS-1:0]   request_row;
+  logic                       request_last;
+  limits_t                    limits;
+  logic                       take;
+  logic                       admit;
 
   assign req_ready = ready_q & ~core_reset;
   assign take = req_valid & req_ready;
@@ -120,6 +159,11 @@ module ptm_agu
       request_row <= req_row;
       request_last <= req_last;
     end
+  end
+
+  // the limits follow the configuration while a request waits
+  always_ff @(posedge clk) begin
+    limits <= octave_limits(take ? req_octave : request_octave, cfg_width, cfg_height);
   end
 
   always_ff @(posedge clk) begin
@@ -152,6 +196,7 @@ module ptm_agu
     end
   end
 
+  // admission waits two cycles after a frame start, until the limits and flags above follow it
   always_ff @(posedge clk) begin
     if (core_reset) begin
       restart_q <= 1'b0;
@@ -160,46 +205,57 @@ module ptm_agu
     end
   end
 
-  // halo key: the last admitted window
-  logic                       key_valid;
-  logic [1:0]                 key_octave;
-  logic [TILE_ROW_BITS-1:0]   key_row;
-  logic signed [COL_BITS-1:0] key_col;
+  // halo key: the last admitted window, with its col and the next three
+  logic                                  key_valid;
+  logic [1:0]                            key_octave;
+  logic [TILE_ROW_BITS-1:0]              key_row;
+  logic [3:0][COL_BITS-1:0]              key_col;
 
-  // requested window
+  // words and rows of the requested window
+  limit_t       col;
+  limit_t       tile_row;
   logic [1:0]   parent_octave;
   logic         has_parent;
-  logic         key_match;
-  position_t    column_step;
-  position_t    window_left;
-  position_t    parent_left;
-  position_t    window_top;
-  position_t    parent_top;
-  window_t      requested;
-  window_t      refused;
+  logic [1:0]   parent_skip;
+  logic [3:0]   step_match;
+  logic [1:0]   left_ok;
+  logic [1:0]   right_ok;
+  logic [1:0]   first_row;
+  logic         parent_any_row;
   logic         window_reads;
   logic         parent_reads;
-  logic         window_written;
-  logic         parent_written;
-  logic         window_retired;
-  logic         parent_retired;
 
+  assign col = LIMIT_BITS'(request_col);
+  assign tile_row = LIMIT_BITS'(request_row);
   assign parent_octave = request_octave + 2'd1;
   assign has_parent = request_octave != 2'd3;
-  assign key_match = key_valid && key_octave == request_octave && key_row == request_row;
-  assign column_step = position_t'(request_col) - position_t'(key_col);
-  assign window_left = position_t'(request_col) <<< 2;
-  assign parent_left = (position_t'(request_col) <<< 1) - position_t'(4);
-  assign window_top = position_t'({request_row, 3'b000});
-  assign parent_top = position_t'({request_row, 2'b00}) - position_t'(4);
+  assign parent_skip = request_col[1:0] + 2'd2;
+
+  // a word is read when the lane has pixels in it, x in [0, width) and y in [0, height)
+  assign left_ok[WINDOW_LANE] = col >= 0 && col < limits.window_left;
+  assign right_ok[WINDOW_LANE] = request_col[0] && col >= -1 && col < limits.window_right;
+  assign left_ok[PARENT_LANE] = has_parent && col >= 2 && col < limits.parent_left;
+  assign right_ok[PARENT_LANE] = has_parent && parent_skip != 2'd0 && col >= -1 && col < limits.parent_right;
+  assign first_row[WINDOW_LANE] = tile_row < limits.window_tiles;
+  assign first_row[PARENT_LANE] = tile_row != 0 && tile_row < limits.parent_tiles;
+  assign parent_any_row = tile_row == 0 || tile_row < limits.parent_tiles;
+  assign window_reads = first_row[WINDOW_LANE] & (left_ok[WINDOW_LANE] | right_ok[WINDOW_LANE]);
+  assign parent_reads = parent_any_row & (left_ok[PARENT_LANE] | right_ok[PARENT_LANE]);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      step_match[k] = key_valid && key_octave == request_octave && key_row == request_row && request_col == key_col[k];
+    end
+  end
+
+  window_t requested;
+  window_t refused;
 
   always_comb begin
     position_t  left [2];
-    position_t  offset [2];
     logic [2:0] skip [2];
-    logic [7:0] left_part;
-    logic       need_left;
-    logic       need_right;
+    logic [3:0] steps [2];
+    logic [6:0] word;
     logic [5:0] pair_odd;
     logic [5:0] pair_even;
     logic [1:0] octave;
@@ -207,42 +263,46 @@ module ptm_agu
 
     requested = '0;
     requested.octave = request_octave;
-    left[WINDOW_LANE] = window_left;
-    left[PARENT_LANE] = parent_left;
-    offset[WINDOW_LANE] = (column_step <<< 2) + position_t'(HALO_COLS - 8);
-    offset[PARENT_LANE] = (column_step <<< 1) + position_t'(HALO_COLS - 8);
+    left[WINDOW_LANE] = position_t'(request_col) <<< 2;
+    left[PARENT_LANE] = (position_t'(request_col) <<< 1) - position_t'(4);
+    skip[WINDOW_LANE] = {request_col[0], 2'b00};
+    skip[PARENT_LANE] = {parent_skip, 1'b0};
+    steps[WINDOW_LANE] = halo_steps(4, skip[WINDOW_LANE]);
+    steps[PARENT_LANE] = halo_steps(2, skip[PARENT_LANE]);
 
-    requested.lane[WINDOW_LANE].rows = span_mask(window_top, octave_height[request_octave]);
-    requested.lane[WINDOW_LANE].pixels = span_mask(window_left, octave_width[request_octave]);
+    requested.lane[WINDOW_LANE].rows = span_mask(position_t'({request_row, 3'b000}), octave_height[request_octave]);
+    requested.lane[WINDOW_LANE].pixels = span_mask(left[WINDOW_LANE], octave_width[request_octave]);
     requested.lane[WINDOW_LANE].pair = 3'(bank_of(request_octave, {request_row[0], 3'b000}, 1'b0));
     requested.lane[WINDOW_LANE].half = {2{request_row[0]}};
 
     parent_band_row = {request_row[1:0], 2'b00} + 4'd12;
     if (has_parent) begin
-      requested.lane[PARENT_LANE].rows = span_mask(parent_top, octave_height[parent_octave]);
-      requested.lane[PARENT_LANE].pixels = span_mask(parent_left, octave_width[parent_octave]);
+      requested.lane[PARENT_LANE].rows = span_mask(position_t'({request_row, 2'b00}) - position_t'(4), octave_height[parent_octave]);
+      requested.lane[PARENT_LANE].pixels = span_mask(left[PARENT_LANE], octave_width[parent_octave]);
     end
     requested.lane[PARENT_LANE].pair = 3'(bank_of(parent_octave, parent_band_row, 1'b0));
     requested.lane[PARENT_LANE].half = {request_row[1], parent_band_row[3]};
 
     for (int lane = 0; lane < 2; lane++) begin
       octave = lane == WINDOW_LANE ? request_octave : parent_octave;
-      skip[lane] = left[lane][2:0];
-      left_part = 8'hff >> skip[lane];
+      word = left[lane][9:3];
 
-      // the halo holds the left word's pixels when it covers them all
-      requested.lane[lane].halo = key_match && offset[lane] >= 0 && offset[lane] + position_t'(8) - position_t'(skip[lane]) <= position_t'(HALO_COLS);
-      requested.lane[lane].halo_offset = offset[lane][2:0];
+      // the halo holds the left word's pixels when the last window lies a step of k to the left
+      requested.lane[lane].halo = |(step_match & steps[lane]);
+      requested.lane[lane].halo_offset = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (step_match[k]) begin
+          requested.lane[lane].halo_offset = 3'((lane == WINDOW_LANE ? 4 : 2) * k + HALO_COLS - 8);
+        end
+      end
       requested.lane[lane].shift = skip[lane][2:1];
+      requested.lane[lane].left_odd = word[0];
+      requested.lane[lane].word_even = word[0] ? right_ok[lane] : left_ok[lane] & ~requested.lane[lane].halo;
+      requested.lane[lane].word_odd = word[0] ? left_ok[lane] & ~requested.lane[lane].halo : right_ok[lane];
+      requested.lane[lane].reads = requested.lane[lane].rows & {8{requested.lane[lane].word_even | requested.lane[lane].word_odd}};
 
-      need_left = |(requested.lane[lane].pixels & left_part) & ~requested.lane[lane].halo;
-      need_right = |(requested.lane[lane].pixels & ~left_part);
-      requested.lane[lane].left_odd = left[lane][3];
-      requested.lane[lane].word_even = left[lane][3] ? need_right : need_left;
-      requested.lane[lane].word_odd = left[lane][3] ? need_left : need_right;
-
-      pair_odd = left[lane][9:4];
-      pair_even = pair_odd + {5'd0, left[lane][3]};
+      pair_odd = word[6:1];
+      pair_even = pair_odd + {5'd0, word[0]};
       for (int h = 0; h < 2; h++) begin
         requested.lane[lane].address_even[h] = address_of(octave, requested.lane[lane].half[h], pair_even);
         requested.lane[lane].address_odd[h] = address_of(octave, requested.lane[lane].half[h], pair_odd);
@@ -259,6 +319,10 @@ module ptm_agu
   logic [ROW_COUNT_BITS-1:0] parent_count;
   logic [TILE_ROW_BITS-1:0]  window_retire;
   logic [TILE_ROW_BITS-1:0]  parent_retire;
+  logic                      window_written;
+  logic                      parent_written;
+  logic                      window_retired;
+  logic                      parent_retired;
   logic                      permit;
   logic                      can_admit;
   logic                      error;
@@ -268,9 +332,6 @@ module ptm_agu
   assign parent_count = rows_written[parent_octave];
   assign window_retire = tile_retired[request_octave];
   assign parent_retire = tile_retired[parent_octave];
-
-  assign window_reads = |requested.lane[WINDOW_LANE].rows & |requested.lane[WINDOW_LANE].pixels;
-  assign parent_reads = |requested.lane[PARENT_LANE].rows & |requested.lane[PARENT_LANE].pixels;
 
   // the window's last row is 8r+7, the parent's 4r+3
   assign window_written = ~window_reads | ({1'b0, request_row, 3'b111} < window_count) | octave_complete[request_octave];
@@ -284,7 +345,7 @@ module ptm_agu
   window_t [1:0] slot;
   logic [1:0]    slot_valid;
   logic          cur;
-  logic [2:0]    row;
+  logic [2:0]    line;
   logic          next_slot;
   logic          issued;
   logic          move;
@@ -298,7 +359,7 @@ module ptm_agu
 
   assign issued = request & grant;
   assign move = issued | ~slot_valid[cur];
-  assign at_boundary = ~slot_valid[cur] | row == 3'd7;
+  assign at_boundary = ~slot_valid[cur] | line == 3'd7;
 
   always_ff @(posedge clk) begin
     if (admit) begin
@@ -307,98 +368,87 @@ module ptm_agu
   end
 
   // lane registers
-  lane_window_t [1:0]       following;
-  logic                     following_valid;
-  logic [1:0]               slot_valid_next;
-  logic                     cur_next;
-  logic [2:0]               row_next;
-  logic [1:0][BANKS-1:0]    banks_step;
-  logic [1:0][BANKS-1:0]    banks_following;
-  logic [CREDIT_BITS-1:0]   credits;
-  logic [CREDIT_BITS-1:0]   credits_kept;
+  logic [1:0][BANKS-1:0]  banks_step;
+  logic [1:0][BANKS-1:0]  banks_waiting;
+  logic [1:0][BANKS-1:0]  banks_admitted;
+  logic [1:0][BANKS-1:0]  banks_following;
+  logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic                   valid_after_issue;
+  logic                   valid_after_hold;
 
-  assign following = slot_valid[next_slot] ? slot[next_slot].lane : (error ? refused.lane : requested.lane);
-  assign following_valid = slot_valid[next_slot] | admit;
-
+  // the first line of a window admitted now takes its banks from the fast terms above
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      banks_step[lane] = row_banks(slot[cur].lane[lane].pair, slot[cur].lane[lane].word_even, slot[cur].lane[lane].word_odd,
-                                   slot[cur].lane[lane].rows[row + 3'd1], row + 3'd1);
-      banks_following[lane] = row_banks(following[lane].pair, following[lane].word_even, following[lane].word_odd,
-                                        following_valid & following[lane].rows[0], 3'd0);
-    end
-  end
-
-  always_comb begin
-    slot_valid_next = slot_valid;
-    if (issued && row == 3'd7) begin
-      slot_valid_next[cur] = 1'b0;
-    end
-    if (admit) begin
-      slot_valid_next[next_slot] = 1'b1;
-    end
-    cur_next = cur;
-    row_next = row;
-    if (move) begin
-      row_next = at_boundary ? 3'd0 : row + 3'd1;
-      if (at_boundary && slot_valid[cur]) begin
-        cur_next = ~cur;
-      end
+      banks_step[lane] = line_banks(slot[cur].lane[lane].pair, slot[cur].lane[lane].word_even, slot[cur].lane[lane].word_odd,
+                                    slot[cur].lane[lane].rows[line + 3'd1], line + 3'd1);
+      banks_waiting[lane] = line_banks(slot[next_slot].lane[lane].pair, slot[next_slot].lane[lane].word_even,
+                                       slot[next_slot].lane[lane].word_odd, slot[next_slot].lane[lane].rows[0], 3'd0);
+      banks_admitted[lane] = line_banks(requested.lane[lane].pair, requested.lane[lane].word_even, requested.lane[lane].word_odd,
+                                        admit & ~error & first_row[lane], 3'd0);
+      banks_following[lane] = slot_valid[next_slot] ? banks_waiting[lane] : banks_admitted[lane];
     end
   end
 
   assign credits_kept = credits + CREDIT_BITS'(response_popped);
+  assign valid_after_issue = line != 3'd7 | slot_valid[~cur] | admit;
+  assign valid_after_hold = slot_valid[cur] | admit;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       slot_valid <= '0;
       cur <= 1'b0;
-      row <= '0;
+      line <= '0;
       lane_banks <= '0;
       request <= 1'b0;
       credits <= CREDIT_BITS'(RESPONSE_DEPTH);
     end else begin
-      slot_valid <= slot_valid_next;
-      cur <= cur_next;
-      row <= row_next;
-      if (move) begin
-        lane_banks <= at_boundary ? banks_following : banks_step;
+      if (issued && line == 3'd7) begin
+        slot_valid[cur] <= 1'b0;
       end
-      credits <= credits_kept - CREDIT_BITS'(issued);
-      request <= slot_valid_next[cur_next] & (issued ? credits_kept > 1 : credits_kept != 0);
+      if (admit) begin
+        slot_valid[next_slot] <= 1'b1;
+      end
+      if (move) begin
+        line <= at_boundary ? 3'd0 : line + 3'd1;
+        lane_banks <= at_boundary ? banks_following : banks_step;
+        if (at_boundary && slot_valid[cur]) begin
+          cur <= ~cur;
+        end
+      end
+      credits <= issued ? credits_kept - 1'b1 : credits_kept;
+      request <= issued ? valid_after_issue & credits_kept > 1 : valid_after_hold & credits_kept != 0;
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      lane_address_even[lane] = slot[cur].lane[lane].address_even[row[2]];
-      lane_address_odd[lane] = slot[cur].lane[lane].address_odd[row[2]];
+      lane_address_even[lane] = slot[cur].lane[lane].address_even[line[2]];
+      lane_address_odd[lane] = slot[cur].lane[lane].address_odd[line[2]];
     end
   end
 
-  // band halves still to be read
-  logic [7:0] remaining;
+  // band halves still to be read, after an issue and after a hold
+  logic [1:0][OCTAVES-1:0][1:0] busy;
 
-  logic [OCTAVES-1:0][1:0] busy_next;
-
-  assign remaining = 8'hff << row_next;
-
-  // a window admitted now has read nothing yet, and an error window reads nothing
   always_comb begin
-    logic [7:0] rows_left;
-    busy_next = '0;
-    for (int s = 0; s < 2; s++) begin
-      rows_left = s == int'(cur_next) ? remaining : 8'hff;
-      if (slot_valid[s] && slot_valid_next[s]) begin
-        busy_next |= halves_read(slot[s].octave, slot[s].lane[WINDOW_LANE].half[0], slot[s].lane[PARENT_LANE].half,
-                                 rows_read(slot[s].lane[WINDOW_LANE].rows, slot[s].lane[WINDOW_LANE].word_even, slot[s].lane[WINDOW_LANE].word_odd, rows_left),
-                                 rows_read(slot[s].lane[PARENT_LANE].rows, slot[s].lane[PARENT_LANE].word_even, slot[s].lane[PARENT_LANE].word_odd, rows_left));
+    logic [7:0] lines_left;
+    for (int after = 0; after < 2; after++) begin
+      busy[after] = '0;
+      for (int s = 0; s < 2; s++) begin
+        lines_left = s == int'(cur) ? 8'hff << (line + 3'(after)) : 8'hff;
+        if (s == int'(cur) && after == 1 && line == 3'd7) begin
+          lines_left = '0;
+        end
+        if (slot_valid[s]) begin
+          busy[after] |= halves_read(slot[s].octave, slot[s].lane[WINDOW_LANE].half[0], slot[s].lane[PARENT_LANE].half,
+                                     slot[s].lane[WINDOW_LANE].reads & lines_left, slot[s].lane[PARENT_LANE].reads & lines_left);
+        end
       end
-    end
-    if (admit && !error) begin
-      busy_next |= halves_read(requested.octave, requested.lane[WINDOW_LANE].half[0], requested.lane[PARENT_LANE].half,
-                               rows_read(requested.lane[WINDOW_LANE].rows, requested.lane[WINDOW_LANE].word_even, requested.lane[WINDOW_LANE].word_odd, 8'hff),
-                               rows_read(requested.lane[PARENT_LANE].rows, requested.lane[PARENT_LANE].word_even, requested.lane[PARENT_LANE].word_odd, 8'hff));
+      if (admit && !error) begin
+        busy[after] |= halves_read(requested.octave, requested.lane[WINDOW_LANE].half[0], requested.lane[PARENT_LANE].half,
+                                   requested.lane[WINDOW_LANE].reads, requested.lane[PARENT_LANE].reads);
+      end
     end
   end
 
@@ -407,8 +457,8 @@ module ptm_agu
       half_busy <= '0;
       window_active <= 1'b0;
     end else begin
-      half_busy <= busy_next;
-      window_active <= |slot_valid_next;
+      half_busy <= busy[issued];
+      window_active <= issued ? valid_after_issue : valid_after_hold;
     end
   end
 
@@ -430,7 +480,9 @@ module ptm_agu
     if (admit) begin
       key_octave <= request_octave;
       key_row <= request_row;
-      key_col <= request_col;
+      for (int k = 0; k < 4; k++) begin
+        key_col[k] <= request_col + COL_BITS'(k);
+      end
     end
   end
 
@@ -447,15 +499,15 @@ module ptm_agu
     end
   end
 
-  // row control, carried to the crossbar's first level
-  row_control_t    control_now;
-  row_control_t    control_stage [2:5];
-  logic [5:2]      valid_stage;
+  // line control, carried to the crossbar's first level
+  row_control_t control_now;
+  row_control_t control_stage [2:5];
+  logic [5:2]   valid_stage;
 
   always_comb begin
     control_now.error = slot[cur].error;
     for (int lane = 0; lane < 2; lane++) begin
-      control_now.lane[lane].pixels = slot[cur].lane[lane].pixels & {8{slot[cur].lane[lane].rows[row]}};
+      control_now.lane[lane].pixels = slot[cur].lane[lane].pixels & {8{slot[cur].lane[lane].rows[line]}};
       control_now.lane[lane].shift = slot[cur].lane[lane].shift;
       control_now.lane[lane].left_odd = slot[cur].lane[lane].left_odd;
       control_now.lane[lane].halo = slot[cur].lane[lane].halo;
