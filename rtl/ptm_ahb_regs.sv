@@ -158,8 +158,8 @@ module ptm_ahb_regs (
     .sync_out (config_want_sync)
   );
 
-  // The core may still capture the held set for about three clk cycles after a reset here
-  // drops the request, so the first new set after a reset is loaded one cycle later.
+  // the core may capture the held set for three clk cycles after a reset here drops the
+  // request, so no new set is loaded in the first cycle after the reset
   assign send = ~config_req & ~config_ack_sync & (config_dirty | config_want_sync) & settled;
 
   always_ff @(posedge hclk) begin

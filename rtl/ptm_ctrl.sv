@@ -198,8 +198,8 @@ module ptm_ctrl (
     .sync_out (status_ack_sync)
   );
 
-  // After a core reset the register side may still be sampling the last snapshot, so the
-  // first new one waits 15 cycles, more than three hclk periods.
+  // the register side may sample the old snapshot for three hclk periods after a core
+  // reset, so the first new one waits 15 cycles
   always_ff @(posedge clk) begin
     if (core_reset) begin
       settle_count <= '0;

@@ -19,11 +19,9 @@ module ptm_decimator (
   output logic                                decimator_idle
 );
 
-  // Every stage advances in every cycle, and a beat is taken only when the write queue has
-  // room for four words beyond those still in flight. Line memory 1 serves octave 1 three
-  // cycles after a beat is taken and octave 2 six cycles after, and the octave 3 word leaves
-  // nine cycles after. A beat waits while it would meet an earlier beat on line memory 1 or
-  // at the output, so at most one word of octaves 1 to 3 leaves in any cycle.
+  // the stages never stall, so a beat is taken only when the write queue has room for four
+  // words beyond those in flight, and not while it would meet an earlier beat on line memory 1
+  // or at the output
 
   function automatic logic [7:0] pixel_mean(input logic [8:0] left, input logic [8:0] right);
     return 8'(({1'b0, left} + {1'b0, right} + 10'd2) >> 2);
@@ -148,7 +146,9 @@ module ptm_decimator (
   logic [7:0]  line1_address;
   logic [63:0] line1_data;
 
-  // admission
+  // admission: line memory 1 serves octave 1 three cycles after a beat and octave 2 six
+  // cycles after, and the octave 3 word leaves after nine, so at most one word of octaves 1
+  // to 3 leaves in a cycle
   assign has_octave1 = beat_row[0] & (beat_column[0] | beat_row_last);
   assign has_octave2 = (&beat_row[1:0]) & ((&beat_column[1:0]) | beat_row_last);
   assign has_octave3 = (&beat_row[2:0]) & ((&beat_column[2:0]) | beat_row_last);

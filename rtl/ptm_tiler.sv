@@ -26,10 +26,8 @@ module ptm_tiler (
 
   import ptm_pkg::*;
 
-  // The queue is a 14-entry ring behind the two offer registers. New words always enter
-  // the ring and the offer registers refill from its head, so the late grant from the
-  // arbiter steers only the offer registers and the ring pointers. The decimator sends at
-  // most one word of octaves 1 to 3 in a cycle besides the octave 0 word.
+  // new words enter a ring and the two offer registers refill from its head, so the late
+  // grant steers only the offer registers and the ring pointers
 
   localparam int RING = WRITE_QUEUE_DEPTH - 2;
 
@@ -84,7 +82,7 @@ module ptm_tiler (
   logic [4:0]          count_kept;
   logic [4:0]          count_granted;
 
-  // words of the decimator
+  // the decimator sends at most one word of octaves 1 to 3 in a cycle
   assign upper_valid = |word_valid[3:1];
   assign upper_octave = word_valid[1] ? 2'd1 : word_valid[2] ? 2'd2 : 2'd3;
 
