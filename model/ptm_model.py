@@ -1,0 +1,757 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+import time
+
+BANKS = 16
+PORTS = 4
+OCTAVES = 4
+SRAM_WORDS = 256
+MAX_WIDTH_WORDS = 120
+BAND_BASE = (0, 120, 180, 210)
+BAND_HALF = (60, 30, 15, 8)
+WRITE_QUEUE_DEPTH = 16
+HALO_COLS = 4
+TILES_PER_PASS = 30
+
+GRANT_RATE_LIMIT = 87.5
+GRANT_MIN_OF_8_LIMIT = 7
+
+# an injected fault shows that the checks catch it
+fault = None
+
+# plan: the architecture's mapping; rotated: octave 0 turns its upper band half by four pairs
+mapping = "rotated"
+
+
+def octave_width(width_words, octave):
+    return (8 * width_words) >> octave
+
+
+def octave_height(height, octave):
+    return height >> octave
+
+
+def row_words(width_words, octave):
+    return (octave_width(width_words, octave) + 7) // 8
+
+
+def bank_of(octave, band_row, word):
+    step = 4 if fault == "bank" else 2
+    parity = (word >> 1) & 1 if fault == "pair" else word & 1
+    low = band_row + step * octave
+    if mapping == "rotated" and octave == 0:
+        low = band_row + 2 + 4 * (band_row // 8)
+    return 8 * parity + low % 8
+
+
+def address_of(octave, band_row, word):
+    half = BAND_HALF[octave]
+    if fault == "address" and octave == 1:
+        half -= 1
+    return BAND_BASE[octave] + (band_row // 8) * half + word // 2
+
+
+def window_band_row(row, i):
+    return 8 * (row % 2) + i
+
+
+def parent_band_row(row, i):
+    if fault == "parent_row":
+        return (4 * row + 4 + i) % 16
+    return (4 * row + 12 + i) % 16
+
+
+def window_origin(col, row):
+    return 4 * col, 8 * row
+
+
+def parent_origin(col, row):
+    return 2 * col - 4, 4 * row - 4
+
+
+# pyramid
+
+def build_pyramid(frame, width_words, height):
+    levels = [[list(line) for line in frame]]
+    for octave in range(1, OCTAVES):
+        below = levels[-1]
+        rows = octave_height(height, octave)
+        columns = octave_width(width_words, octave)
+        level = []
+        for y in range(rows):
+            upper = below[2 * y]
+            lower = below[2 * y + 1]
+            level.append([(upper[2 * x] + upper[2 * x + 1] + lower[2 * x] + lower[2 * x + 1] + 2) >> 2 for x in range(columns)])
+        levels.append(level)
+    return levels
+
+
+def pixel(levels, octave, x, y):
+    level = levels[octave]
+    if y < 0 or y >= len(level) or x < 0 or x >= len(level[0]):
+        return 0
+    return level[y][x]
+
+
+def reference_window(levels, octave, col, row):
+    x0, y0 = window_origin(col, row)
+    px, py = parent_origin(col, row)
+    rows = []
+    for i in range(8):
+        window = [pixel(levels, octave, x0 + k, y0 + i) for k in range(8)]
+        if octave < OCTAVES - 1:
+            parent = [pixel(levels, octave + 1, px + k, py + i) for k in range(8)]
+        else:
+            parent = [0] * 8
+        rows.append((window, parent))
+    return rows
+
+
+def words_of_beat(line, beat, width_words, height):
+    # octave o word m is complete at beat 2^o (m+1) - 1 of the last line of its 2^o lines
+    words = []
+    for octave in range(OCTAVES):
+        span = 1 << octave
+        if line % span != span - 1:
+            continue
+        y = line >> octave
+        if y >= octave_height(height, octave):
+            continue
+        count = row_words(width_words, octave)
+        for word in range(count):
+            last_beat = min(span * (word + 1) - 1, width_words - 1)
+            if last_beat == beat:
+                words.append((octave, y, word))
+    return words
+
+
+# admission
+
+def rows_read(octave, row, height):
+    rows = []
+    for i in range(8):
+        y = 8 * row + i
+        if 0 <= y < octave_height(height, octave):
+            rows.append((octave, y))
+    if octave < OCTAVES - 1:
+        for i in range(8):
+            y = 4 * row - 4 + i
+            if 0 <= y < octave_height(height, octave + 1):
+                rows.append((octave + 1, y))
+    return rows
+
+
+def admission(octave, row, height, written, retired):
+    rows = rows_read(octave, row, height)
+    if fault != "admit" and any(y // 8 < retired[o] for o, y in rows):
+        return "error"
+    if all(y < written[o] for o, y in rows):
+        return "admit"
+    return "wait"
+
+
+# self-checks
+
+def check_mapping(failures):
+    seen = {}
+    for octave in range(OCTAVES):
+        for band_row in range(16):
+            for word in range(row_words(MAX_WIDTH_WORDS, octave)):
+                key = (bank_of(octave, band_row, word), address_of(octave, band_row, word))
+                if key[1] >= SRAM_WORDS:
+                    failures.append(f"mapping: octave {octave} band row {band_row} word {word} at address {key[1]}")
+                if key in seen:
+                    failures.append(f"mapping: octave {octave} band row {band_row} word {word} meets {seen[key]} at bank {key[0]} address {key[1]}")
+                seen[key] = (octave, band_row, word)
+    used = max(address for _, address in seen) + 1
+    return used
+
+
+def lane_banks(octave, band_row, x0, y, width_words, height):
+    if octave >= OCTAVES or y < 0 or y >= octave_height(height, octave):
+        return set()
+    columns = octave_width(width_words, octave)
+    words = {x // 8 for x in (x0, x0 + 7) if 0 <= x < columns}
+    return {bank_of(octave, band_row, word) for word in words}
+
+
+def check_parent_banks(failures):
+    cases = 0
+    for octave in range(OCTAVES - 1):
+        for row in range(32):
+            for col in range(-2, 4 * MAX_WIDTH_WORDS // 2 + 2):
+                x0, y0 = window_origin(col, row)
+                px, py = parent_origin(col, row)
+                for i in range(8):
+                    window = lane_banks(octave, window_band_row(row, i), x0, y0 + i, MAX_WIDTH_WORDS, 2048)
+                    parent = lane_banks(octave + 1, parent_band_row(row, i), px, py + i, MAX_WIDTH_WORDS, 2048)
+                    cases += 1
+                    if window & parent:
+                        failures.append(f"parent banks: octave {octave} col {col} row {row} cycle {i} share bank {sorted(window & parent)}")
+                        return cases
+    return cases
+
+
+def check_pairs(failures):
+    cases = 0
+    for octave in range(OCTAVES):
+        for band_row in range(16):
+            for word in range(row_words(MAX_WIDTH_WORDS, octave) - 1):
+                left = bank_of(octave, band_row, word)
+                right = bank_of(octave, band_row, word + 1)
+                cases += 1
+                if left % 8 != right % 8 or left == right:
+                    failures.append(f"pairs: octave {octave} band row {band_row} words {word} and {word + 1} in banks {left} and {right}")
+                    return cases
+    return cases
+
+
+def check_band_rows(failures):
+    for row in range(64):
+        for i in range(8):
+            if window_band_row(row, i) != (8 * row + i) % 16:
+                failures.append(f"band rows: window row {row} cycle {i}")
+                return
+            if parent_band_row(row, i) != (4 * row - 4 + i) % 16:
+                failures.append(f"band rows: parent of row {row} cycle {i} reads band row {parent_band_row(row, i)}")
+                return
+
+
+def read_banks(banks, octave, band_row, x0, y, width_words, height, stale):
+    values = []
+    for k in range(8):
+        x = x0 + k
+        if octave >= OCTAVES or y < 0 or y >= octave_height(height, octave) or x < 0 or x >= octave_width(width_words, octave):
+            values.append(0)
+            continue
+        word = x // 8
+        entry = banks[bank_of(octave, band_row, word)][address_of(octave, band_row, word)]
+        if entry is None or entry[0] != (octave, y, word):
+            stale.append((octave, y, word))
+            values.append(-1)
+            continue
+        values.append(entry[1][x % 8])
+    return values
+
+
+def check_through_banks(failures, width_words, height, seed):
+    generator = random.Random(seed)
+    frame = [[generator.randrange(256) for _ in range(8 * width_words)] for _ in range(height)]
+    levels = build_pyramid(frame, width_words, height)
+    banks = [[None] * SRAM_WORDS for _ in range(BANKS)]
+    stored = {}
+    written = [0] * OCTAVES
+    retired = [0] * OCTAVES
+    windows = errors = 0
+
+    for line in range(height):
+        for beat in range(width_words):
+            for octave, y, word in words_of_beat(line, beat, width_words, height):
+                tile = y // 8
+                if tile >= 2 and retired[octave] < tile - 1:
+                    retired[octave] = tile - 1
+                values = [pixel(levels, octave, 8 * word + k, y) for k in range(8)]
+                band_row = y % 16
+                banks[bank_of(octave, band_row, word)][address_of(octave, band_row, word)] = ((octave, y, word), values)
+                stored[(octave, y)] = stored.get((octave, y), 0) + 1
+                while stored.get((octave, written[octave]), 0) == row_words(width_words, octave):
+                    written[octave] += 1
+
+        for octave in range(OCTAVES):
+            columns = octave_width(width_words, octave)
+            for row in range(max(retired[octave] - 1, 0), octave_height(height, octave) // 8 + 2):
+                verdict = admission(octave, row, height, written, retired)
+                if verdict != "admit":
+                    continue
+                for col in range(-3, columns // 4 + 2):
+                    stale = []
+                    got = []
+                    for i in range(8):
+                        x0, y0 = window_origin(col, row)
+                        px, py = parent_origin(col, row)
+                        window = read_banks(banks, octave, window_band_row(row, i), x0, y0 + i, width_words, height, stale)
+                        if octave < OCTAVES - 1:
+                            parent = read_banks(banks, octave + 1, parent_band_row(row, i), px, py + i, width_words, height, stale)
+                        else:
+                            parent = [0] * 8
+                        got.append((window, parent))
+                    windows += 1
+                    if stale or got != reference_window(levels, octave, col, row):
+                        errors += 1
+                        if errors <= 3:
+                            what = f"stale words {stale[:2]}" if stale else "data differs"
+                            failures.append(f"through banks: line {line} octave {octave} col {col} row {row}: {what}")
+    return windows
+
+
+def run_checks():
+    failures = []
+    started = time.time()
+    used = check_mapping(failures)
+    print(f"mapping: {BANKS} banks, addresses 0 to {used - 1} used")
+    print(f"parent banks: {check_parent_banks(failures)} window rows checked")
+    print(f"pairs: {check_pairs(failures)} neighbouring words checked")
+    check_band_rows(failures)
+    for width_words, height in ((25, 42), (120, 48)):
+        windows = check_through_banks(failures, width_words, height, seed=width_words)
+        print(f"through banks: {width_words} words x {height} lines, {windows} admitted windows compared")
+    print(f"self-checks: {time.time() - started:.1f} s")
+    return failures
+
+
+# sustained sweep
+
+class Port:
+    def __init__(self, index, delay):
+        self.index = index
+        self.delay = delay
+        self.tile = 0
+        self.window = None
+        self.last = None
+        self.windows_in_frame = 0
+        self.lost = False
+        self.grants = 0
+        self.requests = 0
+        self.history = []
+
+
+class Window:
+    def __init__(self, col, row, masks, tiles):
+        self.col = col
+        self.row = row
+        self.masks = masks
+        self.tiles = tiles
+        self.cycle = 0
+
+
+class Sweep:
+    def __init__(self, rule, guard, delays, height=64, frames=2, width_words=MAX_WIDTH_WORDS, halo=HALO_COLS, trace=False, offer="pair"):
+        self.rule = rule
+        self.offer = offer
+        self.guard = guard
+        self.height = height
+        self.frames = frames
+        self.width_words = width_words
+        self.halo = halo
+        self.trace = [] if trace else None
+        self.ports = [Port(p, delays[p]) for p in range(PORTS)]
+        self.age = list(range(PORTS))
+        self.queue = []
+        self.peak_fill = 0
+        self.throttled = 0
+        self.start_held = 0
+        self.write_lost = 0
+        self.write_priority_cycles = 0
+        self.loss_count = [0] * PORTS
+
+    def window_masks(self, port, col, row):
+        octave = 0
+        x0, y0 = window_origin(col, row)
+        px, py = parent_origin(col, row)
+        previous = port.last
+        hit = previous is not None and previous[1] == row
+        masks = []
+        tiles = []
+        for i in range(8):
+            window = self.lane(octave, window_band_row(row, i), x0, y0 + i, previous[0] * 4 if hit else None)
+            parent = self.lane(octave + 1, parent_band_row(row, i), px, py + i, previous[0] * 2 - 4 if hit else None)
+            mask = 0
+            for bank in window | parent:
+                mask |= 1 << bank
+            masks.append(mask)
+            rows = [(octave, y0 + i)]
+            if 0 <= py + i < octave_height(self.height, octave + 1):
+                rows.append((octave + 1, py + i))
+            tiles.append({(o, y // 8) for o, y in rows})
+        return masks, tiles
+
+    def lane(self, octave, band_row, x0, y, halo_x0):
+        if y < 0 or y >= octave_height(self.height, octave):
+            return set()
+        columns = octave_width(self.width_words, octave)
+        words = sorted({x // 8 for x in (x0, x0 + 7) if 0 <= x < columns})
+        if len(words) == 2 and halo_x0 is not None:
+            # the left word's columns are held in the halo of the last window
+            if halo_x0 + 8 - self.halo <= x0 and 8 * words[0] + 7 <= halo_x0 + 7:
+                words = words[1:]
+        return {bank_of(octave, band_row, word) for word in words}
+
+    def newest_row(self):
+        top = self.written[0] // 8
+        for row in range(top, max(self.retired[0], 0) - 1, -1):
+            if admission(0, row, self.height, self.written, self.retired) == "admit":
+                return row
+        return None
+
+    def order(self, cycle):
+        pointer = cycle % PORTS
+        rotation = [(pointer + n) % PORTS for n in range(PORTS)]
+        if self.rule == "loser_fixed":
+            rotation = list(range(PORTS))
+        if self.rule == "least_recent":
+            return list(self.age)
+        return [p for p in rotation if self.ports[p].lost] + [p for p in rotation if not self.ports[p].lost]
+
+    def offered_entries(self):
+        queue = self.queue
+        if self.offer == "pair" and len(queue) > 2:
+            octave, y, word = queue[0]
+            partner = bank_of(octave, y % 16, word) ^ 8
+            for entry in queue[1:]:
+                if entry[0] == octave and entry[1] == y and bank_of(octave, y % 16, entry[2]) == partner:
+                    return [queue[0], entry]
+        return queue[:2]
+
+
+    def run(self):
+        height = self.height
+        width_words = self.width_words
+        self.written = [0] * OCTAVES
+        self.retired = [0] * OCTAVES
+        stored = {}
+        frame = 1
+        line = beat = 0
+        next_beat = 0
+        ready = True
+        start_pending = False
+        frame_open = True
+        sweep_from = None
+        cycle = 0
+        done = False
+
+        while not done:
+            # stream input
+            held_beat = None
+            if cycle >= next_beat:
+                if start_pending:
+                    self.start_held += 1
+                elif not ready:
+                    self.throttled += 1
+                else:
+                    if frame > 1 and line == 0 and beat == 0 and frame_open:
+                        start_pending = True
+                        frame_open = False
+                    else:
+                        held_beat = (line, beat)
+                    next_beat = cycle + 2
+            if held_beat is not None:
+                for word in words_of_beat(held_beat[0], held_beat[1], width_words, height):
+                    self.queue.append(word)
+                beat += 1
+                if beat == width_words:
+                    beat = 0
+                    line += 1
+                    if line == height:
+                        line = 0
+                        frame += 1
+                        if frame > self.frames:
+                            done = True
+
+            # frame start
+            if start_pending and not self.queue and all(port.window is None for port in self.ports):
+                start_pending = False
+                frame_open = True
+                self.written = [0] * OCTAVES
+                self.retired = [0] * OCTAVES
+                stored = {}
+                sweep_from = None
+                for port in self.ports:
+                    port.windows_in_frame = 0
+                    port.last = None
+                for word in words_of_beat(0, 0, width_words, height):
+                    self.queue.append(word)
+                beat = 1
+
+            # write queue offers its two oldest words
+            offers = []
+            retiring = set()
+            for position, entry in enumerate(self.offered_entries()):
+                octave, y, word = entry
+                tile = y // 8
+                # a new tile row starts only from the oldest entry, so the last one is complete by then
+                if tile >= 2 and self.retired[octave] < tile - 1:
+                    if position == 0:
+                        self.retired[octave] = tile - 1
+                    retiring.add(octave)
+                if octave in retiring:
+                    offers.append(None)
+                    continue
+                busy = tile >= 2 and any(port.window is not None and any((octave, tile - 2) in t for t in port.window.tiles[port.window.cycle:]) for port in self.ports)
+                offers.append(None if busy else entry)
+
+            # arbitration
+            requests = [port.window.masks[port.window.cycle] if port.window is not None else 0 for port in self.ports]
+            taken = 0
+            write_bank = None
+            write_entry = None
+            offered = [entry for entry in offers if entry is not None]
+            priority = self.guard and self.write_lost >= 2 and offered
+            if priority:
+                write_entry = offered[0]
+                write_bank = bank_of(write_entry[0], write_entry[1] % 16, write_entry[2])
+                taken |= 1 << write_bank
+                self.write_priority_cycles += 1
+            order = self.order(cycle)
+            granted = [False] * PORTS
+            for p in order:
+                if requests[p] and not requests[p] & taken:
+                    granted[p] = True
+                    taken |= requests[p]
+            # least recently granted first, losers of this cycle keep their order
+            self.age = [p for p in self.age if requests[p] and not granted[p]] + [p for p in self.age if not (requests[p] and not granted[p])]
+
+            if not priority:
+                for entry in offered:
+                    bank = bank_of(entry[0], entry[1] % 16, entry[2])
+                    if not taken >> bank & 1:
+                        write_entry = entry
+                        write_bank = bank
+                        break
+            if offered:
+                self.write_lost = 0 if write_entry is not None else min(self.write_lost + 1, 2)
+
+            if self.trace is not None:
+                self.trace.append((cycle, [(port.window.row, port.window.col, port.window.cycle) if port.window else None for port in self.ports],
+                                   requests, granted, [p for p in range(PORTS) if self.ports[p].lost], order,
+                                   [(e[0], e[1], e[2], bank_of(e[0], e[1] % 16, e[2])) if e else None for e in offers], write_bank, len(self.queue)))
+
+            # write
+            if write_entry is not None:
+                self.queue.remove(write_entry)
+                octave, y, word = write_entry
+                stored[(octave, y)] = stored.get((octave, y), 0) + 1
+                while stored.get((octave, self.written[octave]), 0) == row_words(width_words, octave):
+                    self.written[octave] += 1
+
+            # read ports
+            for p, port in enumerate(self.ports):
+                if port.window is None:
+                    continue
+                counted = port.windows_in_frame >= TILES_PER_PASS
+                if counted:
+                    port.history.append((cycle, granted[p]))
+                port.lost = not granted[p]
+                if granted[p]:
+                    port.window.cycle += 1
+                    if port.window.cycle == 8:
+                        port.last = (port.window.col, port.window.row)
+                        port.window = None
+                        port.windows_in_frame += 1
+                        port.tile = (port.tile + 1) % TILES_PER_PASS
+                else:
+                    self.loss_count[p] += 1
+
+            # admission for the next cycle
+            if not start_pending:
+                row = self.newest_row()
+                if row is not None and sweep_from is None:
+                    sweep_from = cycle
+                for port in self.ports:
+                    if port.window is None and row is not None and cycle >= sweep_from + port.delay:
+                        col = 60 * port.index + 2 * port.tile
+                        masks, tiles = self.window_masks(port, col, row)
+                        port.window = Window(col, row, masks, tiles)
+                        port.lost = False
+
+            self.peak_fill = max(self.peak_fill, len(self.queue))
+            ready = WRITE_QUEUE_DEPTH - len(self.queue) >= 4 and not start_pending
+            cycle += 1
+
+        self.cycles = cycle
+        return self.figures()
+
+    def figures(self):
+        rate = 100.0
+        worst = (9, None, None)
+        for port in self.ports:
+            history = port.history
+            if not history:
+                continue
+            rate = min(rate, 100.0 * sum(g for _, g in history) / len(history))
+            for n in range(len(history) - 7):
+                if history[n + 7][0] - history[n][0] != 7:
+                    continue
+                count = sum(g for _, g in history[n:n + 8])
+                if count < worst[0]:
+                    worst = (count, port.index, history[n][0])
+        return {"grant_rate_pct": rate, "grant_min_of_8": worst[0], "worst_port": worst[1], "worst_cycle": worst[2],
+                "peak_fill": self.peak_fill, "throttled": self.throttled, "start_held": self.start_held,
+                "write_priority_cycles": self.write_priority_cycles, "cycles": self.cycles}
+
+
+PHASES = [(0, 0, 0, 0), (0, 1, 2, 3), (0, 2, 4, 6), (0, 3, 5, 6), (3, 0, 2, 1), (0, 4, 1, 5), (5, 2, 7, 0), (1, 1, 6, 6)]
+RULES = ("loser_rotate", "loser_fixed", "least_recent")
+
+
+def sweep_figures(rule, guard, phases, height, frames, offer, verbose):
+    total = None
+    for delays in phases:
+        result = Sweep(rule, guard, delays, height, frames, offer=offer).run()
+        if verbose:
+            print(f"  phases {delays}: rate {result['grant_rate_pct']:.2f}% min_of_8 {result['grant_min_of_8']} "
+                  f"(port {result['worst_port']} from cycle {result['worst_cycle']}) peak fill {result['peak_fill']} "
+                  f"throttled {result['throttled']} write priority {result['write_priority_cycles']}")
+        if total is None:
+            total = dict(result)
+            total["worst_phases"] = delays
+            continue
+        total["grant_rate_pct"] = min(total["grant_rate_pct"], result["grant_rate_pct"])
+        if result["grant_min_of_8"] < total["grant_min_of_8"]:
+            total.update(grant_min_of_8=result["grant_min_of_8"], worst_port=result["worst_port"], worst_cycle=result["worst_cycle"], worst_phases=delays)
+        total["peak_fill"] = max(total["peak_fill"], result["peak_fill"])
+        total["throttled"] = max(total["throttled"], result["throttled"])
+    return total
+
+
+def print_trace(rule, guard, delays, height, frames, offer, cycle, span=12):
+    sweep = Sweep(rule, guard, delays, height, frames, trace=True, offer=offer)
+    sweep.run()
+    for record in sweep.trace:
+        if not cycle - span <= record[0] < cycle + 8 + span:
+            continue
+        number, windows, requests, granted, losers, order, offers, write_bank, fill = record
+        cells = []
+        for p in range(PORTS):
+            if windows[p] is None:
+                cells.append(f"{'idle':26}")
+                continue
+            banks = ",".join(str(b) for b in range(BANKS) if requests[p] >> b & 1)
+            mark = "G" if granted[p] else "-"
+            cells.append(f"{mark} r{windows[p][0]} c{windows[p][1]:3d} i{windows[p][2]} [{banks:>8}]")
+        write = ",".join(f"o{e[0]}y{e[1]}w{e[2]}b{e[3]}" if e else "x" for e in offers)
+        marker = ">" if cycle <= number < cycle + 8 else " "
+        print(f"{marker}{number:6d} order {''.join(map(str, order))} lost {''.join(map(str, losers)) or '-':4} | " + " | ".join(cells) + f" | wr {write} -> {write_bank} q{fill}")
+
+
+def oracle(phases, height, frames, horizon=40):
+    # searches every grant sequence from each tile-row switch of the sweep; a switch without any
+    # sequence that keeps every port within one loss in 8 cycles defeats every arbitration rule
+    class Recorder(Sweep):
+        def order(self, cycle):
+            row = self.newest_row()
+            if row is not None and row != getattr(self, "previous_row", None) and all(port.window for port in self.ports):
+                self.switches.append((row, [(port.window.col, port.window.row, port.window.cycle, port.last, port.tile) for port in self.ports]))
+            self.previous_row = row
+            return super().order(cycle)
+
+    def search(sweep, row, state, cycle):
+        if cycle == horizon:
+            return True
+        requests = [entry["masks"][entry["cycle"]] for entry in state]
+        choices = []
+        for chosen in range(1 << PORTS):
+            taken = 0
+            for p in range(PORTS):
+                if chosen >> p & 1:
+                    if requests[p] & taken:
+                        break
+                    taken |= requests[p]
+            else:
+                choices.append(chosen)
+        choices.sort(key=lambda chosen: -bin(chosen).count("1"))
+        for chosen in choices:
+            following = []
+            for p, entry in enumerate(state):
+                entry = dict(entry)
+                if chosen >> p & 1:
+                    entry["cycle"] += 1
+                    if entry["cycle"] == 8:
+                        port = Port(p, 0)
+                        port.last = (entry["col"], entry["row"])
+                        entry["tile"] = (entry["tile"] + 1) % TILES_PER_PASS
+                        entry["col"] = 60 * p + 2 * entry["tile"]
+                        entry["row"] = row
+                        entry["cycle"] = 0
+                        entry["masks"] = sweep.window_masks(port, entry["col"], row)[0]
+                else:
+                    entry["losses"] = tuple(n for n in entry["losses"] if n > cycle - 8) + (cycle,)
+                    if len(entry["losses"]) > 8 - GRANT_MIN_OF_8_LIMIT:
+                        break
+                following.append(entry)
+            else:
+                if search(sweep, row, following, cycle + 1):
+                    return True
+        return False
+
+    feasible = total = 0
+    for delays in phases:
+        sweep = Recorder("loser_rotate", False, delays, height, frames)
+        sweep.switches = []
+        sweep.run()
+        for row, ports in sweep.switches:
+            state = []
+            for p, (col, window_row, cycle, last, tile) in enumerate(ports):
+                port = Port(p, 0)
+                port.last = last
+                state.append({"col": col, "row": window_row, "cycle": cycle, "tile": tile, "losses": (),
+                              "masks": sweep.window_masks(port, col, window_row)[0]})
+            total += 1
+            found = search(sweep, row, state, 0)
+            feasible += found
+            print(f"  phases {delays} switch to tile row {row}: {'a sequence exists' if found else 'no sequence'}")
+    print(f"FIGURE oracle_switches_feasible {feasible} of {total}")
+
+
+def main():
+    global fault, mapping
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--fault", choices=["bank", "pair", "address", "parent_row", "admit"])
+    parser.add_argument("--mapping", choices=["plan", "rotated"], default="rotated")
+    parser.add_argument("--rule", choices=RULES, default="loser_rotate")
+    parser.add_argument("--offer", choices=["oldest", "pair"], default="pair")
+    parser.add_argument("--height", type=int, default=64)
+    parser.add_argument("--frames", type=int, default=2)
+    parser.add_argument("--phases", type=int, default=len(PHASES))
+    parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--oracle", action="store_true")
+    arguments = parser.parse_args()
+    fault = arguments.fault
+    mapping = arguments.mapping
+    phases = PHASES[:arguments.phases]
+
+    if arguments.oracle:
+        oracle(phases, arguments.height, arguments.frames)
+        return 0
+
+    failures = []
+    if arguments.check:
+        failures = run_checks()
+        if fault:
+            print(f"FAIL fault {fault} injected" if failures else f"fault {fault} not detected")
+            for failure in failures:
+                print("FAIL " + failure)
+            return 1 if failures else 2
+
+    rule = arguments.rule
+    print(f"sweep: mapping {mapping}, rule {rule}, write offer {arguments.offer}, {len(phases)} start phases, "
+          f"{arguments.frames} frames of {arguments.height} lines at {MAX_WIDTH_WORDS} words")
+    for guard, name in ((False, "base"), (True, "eco_a")):
+        started = time.time()
+        total = sweep_figures(rule, guard, phases, arguments.height, arguments.frames, arguments.offer, arguments.verbose)
+        print(f"FIGURE {name} grant_rate_pct {total['grant_rate_pct']:.2f}")
+        print(f"FIGURE {name} grant_min_of_8 {total['grant_min_of_8']}")
+        print(f"FIGURE {name} write_queue_peak {total['peak_fill']}")
+        print(f"FIGURE {name} throttled_cycles {total['throttled']}")
+        print(f"  worst window: port {total['worst_port']} from cycle {total['worst_cycle']} at phases {total['worst_phases']}, "
+              f"{total['write_priority_cycles']} write priority cycles, {time.time() - started:.1f} s")
+        if total["grant_rate_pct"] < GRANT_RATE_LIMIT:
+            failures.append(f"{name}: grant_rate_pct {total['grant_rate_pct']:.2f} below {GRANT_RATE_LIMIT}")
+        if total["grant_min_of_8"] < GRANT_MIN_OF_8_LIMIT:
+            failures.append(f"{name}: grant_min_of_8 {total['grant_min_of_8']} below {GRANT_MIN_OF_8_LIMIT}")
+        if total["throttled"]:
+            failures.append(f"{name}: input throttled in {total['throttled']} cycles outside frame starts")
+        if arguments.trace and total["worst_port"] is not None:
+            print_trace(rule, guard, total["worst_phases"], arguments.height, arguments.frames, arguments.offer, total["worst_cycle"])
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
