@@ -58,11 +58,16 @@ module ptm_ctrl (
   logic        frame_open;
   logic        frame_complete;
   logic        rows_complete;
+  logic        rows_complete_q;
   logic        frame_done;
   logic [15:0] frame_count;
 
-  logic [PORTS-1:0][31:0] grant_count;
-  logic [PORTS-1:0][31:0] stall_count;
+  logic [2*PORTS-1:0]       count_events;
+  logic [2*PORTS-1:0][15:0] count_low;
+  logic [2*PORTS-1:0][15:0] count_high;
+  logic [2*PORTS-1:0]       count_carry;
+  logic [PORTS-1:0][31:0]   grant_count;
+  logic [PORTS-1:0][31:0]   stall_count;
   logic [3:0]  new_events;
   logic [3:0]  pending_events;
   logic        status_ack_sync;
@@ -145,7 +150,16 @@ module ptm_ctrl (
                          (rows_written[1] == {2'b00, cfg_height[10:1]}) &
                          (rows_written[2] == {3'b000, cfg_height[10:2]}) &
                          (rows_written[3] == {4'b0000, cfg_height[10:3]});
-  assign frame_done = frame_open & ~frame_complete & rows_complete;
+  // the row counts of the old frame stay visible while the restart pulse is high
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      rows_complete_q <= 1'b0;
+    end else begin
+      rows_complete_q <= rows_complete & ~frame_restart;
+    end
+  end
+
+  assign frame_done = frame_open & ~frame_complete & ~frame_restart & rows_complete_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -173,20 +187,31 @@ module ptm_ctrl (
     end
   end
 
-  // status counters
+  // status counters, each in two halves with the carry prepared a cycle ahead
+  assign count_events = {port_stalled, port_granted};
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      grant_count <= '0;
-      stall_count <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      count_carry <= '0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (port_granted[p]) begin
-          grant_count[p] <= grant_count[p] + 32'd1;
-        end
-        if (port_stalled[p]) begin
-          stall_count[p] <= stall_count[p] + 32'd1;
+      for (int c = 0; c < 2 * PORTS; c++) begin
+        if (count_events[c]) begin
+          count_low[c] <= count_low[c] + 16'd1;
+          count_carry[c] <= count_low[c] == 16'hfffe;
+          if (count_carry[c]) begin
+            count_high[c] <= count_high[c] + 16'd1;
+          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      grant_count[p] = {count_high[p], count_low[p]};
+      stall_count[p] = {count_high[PORTS + p], count_low[PORTS + p]};
     end
   end
 
