@@ -186,7 +186,8 @@ module ptm_stream_in (
       framing_error <= 1'b0;
       overflow <= 1'b0;
     end else begin
-      framing_error <= (data_now & ((head_user & ~line_start) | (head_last != row_last))) | (start_now & frame_active & ~frame_over);
+      framing_error <= (data_now & ((head_user & ~line_start) | (head_last != row_last))) |
+                       (start_now & frame_active & ~frame_over);
       overflow <= drop_now & frame_active;
     end
   end

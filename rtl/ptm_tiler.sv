@@ -140,8 +140,6 @@ module ptm_tiler (
     logic   keep_full;
     for (int g = 0; g < 3; g++) begin
       if (g == 0) begin
-        keep = offer[0];
-        keep_full = offer_full[0];
         if (offer_full[1]) begin
           next_offer[g] = offer;
           next_full[g] = 2'b11;
@@ -170,11 +168,14 @@ module ptm_tiler (
       end
       next_head[g] = ring_step(ring_head, {1'b0, ring_pops[g]});
       next_ring_count[g] = ring_count + {2'b00, new_words} - {2'b00, ring_pops[g]};
-      next_ok[g][0] = next_full[g][0] & release_ok(next_offer[g][0].tile_start, next_offer[g][0].octave, next_offer[g][0].half);
+      next_ok[g][0] = next_full[g][0] &
+                      release_ok(next_offer[g][0].tile_start, next_offer[g][0].octave, next_offer[g][0].half);
 
       // the younger word passes an older one of its octave only within one row and tile row
-      next_ok[g][1] = next_full[g][1] & release_ok(next_offer[g][1].tile_start, next_offer[g][1].octave, next_offer[g][1].half) &
-                      ~((next_offer[g][0].octave == next_offer[g][1].octave) & (next_offer[g][1].row_last | next_offer[g][0].tile_start));
+      next_ok[g][1] = next_full[g][1] &
+                      release_ok(next_offer[g][1].tile_start, next_offer[g][1].octave, next_offer[g][1].half) &
+                      ~((next_offer[g][0].octave == next_offer[g][1].octave) &
+                        (next_offer[g][1].row_last | next_offer[g][0].tile_start));
     end
   end
 
