@@ -46,6 +46,7 @@
   "bench": {
     "top": "ptm_tb",
     "files": [
+      "tb/ptm_tb_pkg.sv",
       "tb/ptm_tb.sv"
     ],
     "inc": [],
@@ -60,10 +61,12 @@
       "+test=tall",
       "+test=width",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=ahb",
       "+test=lag",
       "+test=framing"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ptm_model.py",
