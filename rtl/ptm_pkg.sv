@@ -43,9 +43,15 @@ package ptm_pkg;
   localparam logic [7:0] BAND_BASE [OCTAVES] = '{8'd0, 8'd120, 8'd180, 8'd210};
   localparam logic [7:0] BAND_HALF [OCTAVES] = '{8'd60, 8'd30, 8'd15, 8'd8};
 
+  // octave 0 turns by four pairs in its second band half, so that a window and
+  // its parent are always four pairs apart and ports on different tile rows
+  // keep disjoint pairs (grant figures of the reference model)
   function automatic logic [3:0] bank_of(input logic [1:0] octave, input logic [3:0] band_row, input logic word_parity);
     logic [2:0] low;
-    low = band_row[2:0] + {octave, 1'b0};
+    if (octave == 2'd0)
+      low = band_row[2:0] + 3'd2 + {band_row[3], 2'b00};
+    else
+      low = band_row[2:0] + {octave, 1'b0};
     return {word_parity, low};
   endfunction
 
