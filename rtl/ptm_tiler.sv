@@ -63,7 +63,7 @@ module ptm_tiler (
   logic [OCTAVES-1:0]  released;
   logic [OCTAVES-1:0]  rows_done;
 
-  logic [OCTAVES-1:0][1:0] busy;
+  logic [2*OCTAVES-1:0] busy;
   logic                upper_valid;
   logic [1:0]          upper_octave;
   logic [1:0]          new_words;
@@ -78,7 +78,6 @@ module ptm_tiler (
   logic [2:0][1:0]     ring_pops;
   logic [2:0][3:0]     next_head;
   logic [2:0][3:0]     next_ring_count;
-  logic [1:0]          outcome;
   logic [4:0]          count_kept;
   logic [4:0]          count_granted;
 
@@ -119,74 +118,59 @@ module ptm_tiler (
   assign ring_second = ring[ring_step(ring_head, 3'd1)];
 
   // band half release: a tile row's first word waits for its retirement and for idle readers
-  always_comb begin
-    for (int o = 0; o < OCTAVES; o++) begin
-      for (int h = 0; h < 2; h++) begin
-        busy[o][h] = 1'b0;
-        for (int p = 0; p < PORTS; p++) begin
-          busy[o][h] = busy[o][h] | half_busy[p][o][h];
-        end
-      end
+  for (genvar o = 0; o < OCTAVES; o++) begin : gen_busy
+    for (genvar h = 0; h < 2; h++) begin : gen_half
+      assign busy[2*o + h] = half_busy[3][o][h] | half_busy[2][o][h] | half_busy[1][o][h] | half_busy[0][o][h];
     end
   end
 
   function automatic logic release_ok(input logic tile_start, input logic [1:0] octave, input logic half);
-    return ~tile_start | (raised[octave] & ~busy[octave][half]);
+    return ~tile_start | (raised[octave] & ~busy[{octave, half}]);
   endfunction
 
   // outcome 0: no grant, 1: entry 0 granted, 2: entry 1 granted
-  always_comb begin
+  for (genvar g = 0; g < 3; g++) begin : gen_outcome
     entry_t keep;
     logic   keep_full;
-    for (int g = 0; g < 3; g++) begin
-      if (g == 0) begin
-        if (offer_full[1]) begin
-          next_offer[g] = offer;
-          next_full[g] = 2'b11;
-          ring_pops[g] = 2'd0;
-        end else if (offer_full[0]) begin
-          next_offer[g] = {ring_first, offer[0]};
-          next_full[g] = {ring_count != 4'd0, 1'b1};
-          ring_pops[g] = ring_count != 4'd0 ? 2'd1 : 2'd0;
-        end else begin
-          next_offer[g] = {ring_second, ring_first};
-          next_full[g] = {ring_count > 4'd1, ring_count != 4'd0};
-          ring_pops[g] = ring_count > 4'd1 ? 2'd2 : {1'b0, ring_count != 4'd0};
-        end
-      end else begin
-        keep = g == 1 ? offer[1] : offer[0];
-        keep_full = g == 1 ? offer_full[1] : 1'b1;
-        if (keep_full) begin
-          next_offer[g] = {ring_first, keep};
-          next_full[g] = {ring_count != 4'd0, 1'b1};
-          ring_pops[g] = ring_count != 4'd0 ? 2'd1 : 2'd0;
-        end else begin
-          next_offer[g] = {ring_second, ring_first};
-          next_full[g] = {ring_count > 4'd1, ring_count != 4'd0};
-          ring_pops[g] = ring_count > 4'd1 ? 2'd2 : {1'b0, ring_count != 4'd0};
-        end
-      end
-      next_head[g] = ring_step(ring_head, {1'b0, ring_pops[g]});
-      next_ring_count[g] = ring_count + {2'b00, new_words} - {2'b00, ring_pops[g]};
-      next_ok[g][0] = next_full[g][0] &
-                      release_ok(next_offer[g][0].tile_start, next_offer[g][0].octave, next_offer[g][0].half);
 
-      // the younger word passes an older one of its octave only within one row and tile row
-      next_ok[g][1] = next_full[g][1] &
-                      release_ok(next_offer[g][1].tile_start, next_offer[g][1].octave, next_offer[g][1].half) &
-                      ~((next_offer[g][0].octave == next_offer[g][1].octave) &
-                        (next_offer[g][1].row_last | next_offer[g][0].tile_start));
+    assign keep = g == 1 ? offer[1] : offer[0];
+    assign keep_full = g == 1 ? offer_full[1] : 1'b1;
+
+    always_comb begin
+      if (g == 0 && offer_full[1]) begin
+        next_offer[g] = offer;
+        next_full[g] = 2'b11;
+        ring_pops[g] = 2'd0;
+      end else if (g == 0 ? offer_full[0] : keep_full) begin
+        next_offer[g] = {ring_first, keep};
+        next_full[g] = {ring_count != 4'd0, 1'b1};
+        ring_pops[g] = ring_count != 4'd0 ? 2'd1 : 2'd0;
+      end else begin
+        next_offer[g] = {ring_second, ring_first};
+        next_full[g] = {ring_count > 4'd1, ring_count != 4'd0};
+        ring_pops[g] = ring_count > 4'd1 ? 2'd2 : {1'b0, ring_count != 4'd0};
+      end
     end
+
+    assign next_head[g] = ring_step(ring_head, {1'b0, ring_pops[g]});
+    assign next_ring_count[g] = ring_count + {2'b00, new_words} - {2'b00, ring_pops[g]};
+    assign next_ok[g][0] = next_full[g][0] &
+                           release_ok(next_offer[g][0].tile_start, next_offer[g][0].octave, next_offer[g][0].half);
+
+    // the younger word passes an older one of its octave only within one row and tile row
+    assign next_ok[g][1] = next_full[g][1] &
+                           release_ok(next_offer[g][1].tile_start, next_offer[g][1].octave, next_offer[g][1].half) &
+                           ~((next_offer[g][0].octave == next_offer[g][1].octave) &
+                             (next_offer[g][1].row_last | next_offer[g][0].tile_start));
   end
 
   // the grant arrives late in the cycle and only selects among finished candidates
-  assign outcome = wr_grant[0] ? 2'd1 : wr_grant[1] ? 2'd2 : 2'd0;
   assign granted = |wr_grant;
   assign count_kept = count + {3'b000, new_words};
   assign count_granted = count_kept - 5'd1;
 
   always_ff @(posedge clk) begin
-    offer <= next_offer[outcome];
+    offer <= wr_grant[0] ? next_offer[1] : wr_grant[1] ? next_offer[2] : next_offer[0];
   end
 
   always_ff @(posedge clk) begin
@@ -198,11 +182,11 @@ module ptm_tiler (
       ring_count <= '0;
       count <= '0;
     end else begin
-      offer_full <= next_full[outcome];
-      offer_ok <= next_ok[outcome];
-      ring_head <= next_head[outcome];
+      offer_full <= wr_grant[0] ? next_full[1] : wr_grant[1] ? next_full[2] : next_full[0];
+      offer_ok <= wr_grant[0] ? next_ok[1] : wr_grant[1] ? next_ok[2] : next_ok[0];
+      ring_head <= wr_grant[0] ? next_head[1] : wr_grant[1] ? next_head[2] : next_head[0];
       ring_tail <= ring_step(ring_tail, {1'b0, new_words});
-      ring_count <= next_ring_count[outcome];
+      ring_count <= wr_grant[0] ? next_ring_count[1] : wr_grant[1] ? next_ring_count[2] : next_ring_count[0];
       count <= granted ? count_granted : count_kept;
     end
   end
