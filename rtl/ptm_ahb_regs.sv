@@ -108,8 +108,8 @@ module ptm_ahb_regs (
 
   // configuration and interrupt registers
   assign write_ctrl = phase_write & (phase_address == CTRL);
-  assign write_width = phase_write & (phase_address == WIDTH) & (hwdata[6:0] != 7'd0) & (hwdata[6:0] <= 7'd120);
-  assign write_height = phase_write & (phase_address == HEIGHT) & (hwdata[10:4] != 7'd0);
+  assign write_width = phase_write & (phase_address == WIDTH) & (hwdata != 32'd0) & (hwdata <= 32'd120);
+  assign write_height = phase_write & (phase_address == HEIGHT) & (hwdata >= 32'd16) & (hwdata <= 32'd2047);
   assign config_written = write_ctrl | write_width | write_height;
 
   // an event that arrives with a clear of the same bit wins
