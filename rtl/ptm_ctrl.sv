@@ -150,6 +150,7 @@ module ptm_ctrl (
                          (rows_written[1] == {2'b00, cfg_height[10:1]}) &
                          (rows_written[2] == {3'b000, cfg_height[10:2]}) &
                          (rows_written[3] == {4'b0000, cfg_height[10:3]});
+
   // the row counts of the old frame stay visible while the restart pulse is high
   always_ff @(posedge clk) begin
     if (core_reset) begin
