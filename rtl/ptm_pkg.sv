@@ -40,8 +40,9 @@ package ptm_pkg;
   } row_control_t;
 
   // band layout of each octave in every bank
-  localparam logic [7:0] BAND_BASE [OCTAVES] = '{8'd0, 8'd120, 8'd180, 8'd210};
-  localparam logic [7:0] BAND_HALF [OCTAVES] = '{8'd60, 8'd30, 8'd15, 8'd8};
+  // packed tables, octave 0 in the low byte
+  localparam logic [4*8-1:0] BAND_BASE = {8'd210, 8'd180, 8'd120, 8'd0};
+  localparam logic [4*8-1:0] BAND_HALF = {8'd8, 8'd15, 8'd30, 8'd60};
 
   // octave 0 turns by four pairs in its second band half, so that a window and
   // its parent are always four pairs apart and ports on different tile rows
@@ -57,8 +58,8 @@ package ptm_pkg;
 
   function automatic logic [7:0] address_of(input logic [1:0] octave, input logic band_half, input logic [5:0] word_pair);
     logic [7:0] offset;
-    offset = band_half ? BAND_HALF[octave] : 8'd0;
-    return BAND_BASE[octave] + offset + {2'b00, word_pair};
+    offset = band_half ? BAND_HALF[octave*8 +: 8] : 8'd0;
+    return BAND_BASE[octave*8 +: 8] + offset + {2'b00, word_pair};
   endfunction
 
 endpackage
