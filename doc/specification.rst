@@ -57,7 +57,7 @@ The flow times and repairs one SDC in which ``scan_en`` and ``test_mode`` are le
 
 ``rst_n`` is asynchronous and is synchronized inside, for assertion as well as release, by ``ptm_reset_sync``. The ``clk`` registers other than the synchronizer stages are reset synchronously from it, because ASAP7 has no scan flip-flop with an asynchronous reset. Ready and valid outputs are registers gated by the synchronized reset, so no output of the core changes between clock edges. ``hresetn`` is taken as synchronous to ``hclk``, as AMBA requires, and resets the register domain synchronously with no synchronizer in its path. In ``test_mode`` both resets are held inactive and every clock gate is enabled. What a reset of one domain alone does, and the bound on the core's start-up after ``rst_n``, are specified under Resets in the interface document.
 
-Configuration crosses from ``hclk`` to ``clk`` as a held register set qualified by a synchronized toggle, and status crosses back the same way. Synchronizers, clock gates and SRAMs are instantiated only through the wrappers ``ptm_sync``, ``ptm_reset_sync``, ``ptm_clock_gate`` and ``ptm_sram``.
+Configuration crosses from ``hclk`` to ``clk`` as a held register set under a four-phase request and acknowledge handshake, and status crosses back the same way. Each side clears its own request or acknowledge level when it is reset, so the handshake recovers from a reset of either side. Synchronizers, clock gates and SRAMs are instantiated only through the wrappers ``ptm_sync``, ``ptm_reset_sync``, ``ptm_clock_gate`` and ``ptm_sram``.
 
 Units and data flow
 -------------------
@@ -116,14 +116,16 @@ Each module is in its own file under ``rtl/``. Widths, table values and ``HALO_C
 
 The decimator keeps the previous even row of octave 0 in line memory 0 (120 words at 960 pixels), and those of octave 1 (60 words from address 0) and octave 2 (30 words from address 64) in line memory 1. An even row is written, and the following odd row reads it back and emits four pixels of the next octave per input beat, two such halves forming one word. Octave 0 needs one memory access per input beat and octaves 1 and 2 together at most three in four, so each single-port memory keeps up with the peak input rate. Octave 3 is not stored, because no octave is built from it. An octave row that ends inside a word is padded with zero pixels to the end of the word.
 
-The four octaves produce 1.33 words per input beat on average and 1.875 on every eighth row. The write path stores at most one word a cycle, so a steady input above 0.53 beats a cycle is throttled by ``s_axis_tready`` on the rows that feed every octave, and above 0.75 beats a cycle the mean load alone exceeds the write path. The write queue of 16 words smooths the bursts. It offers its two oldest words, which usually lie in the two banks of one pair, and the arbiter grants whichever bank is free.
+The four octaves produce 1.33 words per input beat on average and 1.875 on every eighth row. The write path stores at most one word a cycle, so a steady input above 0.53 beats a cycle is throttled by ``s_axis_tready`` on the rows that feed every octave, and above 0.75 beats a cycle the mean load alone exceeds the write path. The write queue of 16 words smooths the bursts. It offers its oldest word and the next word of the same row in the other bank of that word's pair, so the write is blocked only when a lane reads each bank of the pair, and the arbiter grants whichever bank is free. A new tile row starts only from the oldest entry.
 
 Band storage and bank mapping
 -----------------------------
 
 Each octave keeps its newest sixteen rows, two tile rows of eight, which form the two halves of its band. A 64-bit word holds eight pixels of one row with pixel 0 in bits 7 to 0. For octave ``o``, band row ``r`` (pixel row mod 16) and word column ``w`` (pixel column div 8):
 
-``bank = 8 * (w mod 2) + ((r + 2*o) mod 8)``
+``bank = 8 * (w mod 2) + ((r + 2*o) mod 8)`` for octaves 1 to 3
+
+``bank = 8 * (w mod 2) + ((r + 2 + 4*(r div 8)) mod 8)`` for octave 0
 
 ``address = base[o] + (r div 8) * half[o] + (w div 2)``
 
@@ -156,7 +158,7 @@ Each octave keeps its newest sixteen rows, two tile rows of eight, which form th
      - 8
      - 210 to 225
 
-A bank holds 226 of its 256 words. Banks ``L`` and ``L``\ +8 form pair ``L``, and two neighbouring words of one row always lie in the two banks of one pair. The octave term ``2*o`` moves each octave's rows by two banks against the octave below, so a window and its parent never share a bank (see Read ports).
+A bank holds 226 of its 256 words. Banks ``L`` and ``L``\ +8 form pair ``L``, and two neighbouring words of one row always lie in the two banks of one pair. The octave term moves each octave's rows against the octave below, so a window and its parent never share a bank (see Read ports). Octave 0 also turns by four pairs in its second band half. A window of octave 0 and its parent then always lie four pairs apart, so a port holds pairs ``x`` and ``x`` + 4 on whichever tile row it reads, and ports in step never meet. With the plan's mapping (``r`` mod 8 for octave 0), a port that moved to the next tile row kept its window pair but moved its parent pair by four, and an exhaustive search over grant sequences showed that no arbitration rule could keep every port at 7 grants in 8 cycles (design review R3).
 
 The writer and the readers share each band half under one rule. A request is admitted only while all rows that it reads, in its own octave and in its parent's, is written and still resident. Before the writer stores the first word of a new tile row in a band half, it retires the tile row that the half held, and then waits until no admitted window still reads it. A request that arrives after the retirement is answered with the error response (``rdN_rsp_error``). A frame start waits until every admitted window has been read from the banks, and on a port with ``PORT_HOLD`` set also until its request marked ``rdN_req_last`` has been served. The rule, its signals and the frame start that depends on it are specified in the interface document (Storage and the band rule, Frame start) and the microarchitecture document.
 
@@ -165,7 +167,7 @@ Read ports and pipeline
 
 A window at octave ``o``, column ``col`` and tile row ``row`` covers x = 4 ``col`` to 4 ``col`` + 7 and y = 8 ``row`` to 8 ``row`` + 7. Its parent is the 8x8 window at octave ``o`` + 1 with origin x/2 - 4, y/2 - 4, so the window is the decimated bottom-right quarter of its parent. Octave 3 has no parent and returns zero in the parent half.
 
-Each port has two lanes. In cycle ``i`` (0 to 7) of a window, the window lane reads band row ``8*(row mod 2) + i`` of octave ``o``, and the parent lane reads band row ``(4*row + 12 + i) mod 16`` of octave ``o`` + 1. The low bank bits of the two lanes differ by ``(4*row + 6) mod 8``, which is 2 or 6, so the two lanes of a port never ask for the same bank.
+Each port has two lanes. In cycle ``i`` (0 to 7) of a window, the window lane reads band row ``8*(row mod 2) + i`` of octave ``o``, and the parent lane reads band row ``(4*row + 12 + i) mod 16`` of octave ``o`` + 1. At octave 0 the low bank bits of the two lanes differ by exactly 4. At octaves 1 and 2 they differ by 2 or 6. The two lanes of a port therefore never ask for the same bank.
 
 A lane reads one word, or both banks of one pair in the same cycle when its row straddles two words. The first crossbar level merges the pair and shifts the pixels into place, so a window takes 8 cycles whatever its column. The halo store of each port keeps the right ``HALO_COLS`` columns of the last window and of the last parent for all eight rows. When the left part of a straddling row is in the halo, the lane reads only the new word, which saves a bank access. With ``HALO_COLS`` = 4, a sweep in whole tiles from an even ``col`` needs one bank per lane after its first window, and with 6 or more so does a sweep in half tiles. The halo depth trades area against bank accesses and grant rate, never function.
 
@@ -178,7 +180,7 @@ Arbitration
 
 The arbiter allocates banks in a port priority order. A port is granted when none of its banks is taken by a granted port of higher priority. The write path is granted one of its two offered banks that no granted lane uses. A lane that loses retries the same row in the next cycle. The write path has no guarantee in the base revision.
 
-Each lane's bank advances by one, modulo 8, with each granted row, so the relative phases of the ports change only when one of them loses. With all ports on one tile row, the conflict-free phase sets are {a, a+4, b, b+4} with ``a`` even and ``b`` odd. A port on the next tile row collides at a phase difference of 4 as well, and the first window of each pass claims a whole pair. Rotation alone therefore does not bound the losses, and the priority order favours a port that lost recently. The reference model must show the grant figures of the sustained sweep for the base and for ECO A before the arbiter RTL is written. If they fall short, the mapping or the arbitration is changed and the design review table records it.
+Each lane's bank advances by one, modulo 8, with each granted row, so the relative phases of the ports change only when one of them loses. With all ports on one tile row, the conflict-free phase sets are {a, a+4, b, b+4} with ``a`` even and ``b`` odd. A port on the next tile row collides at a phase difference of 4 as well, and the first window of each pass claims a whole pair. Rotation alone therefore does not bound the losses. A port that lost in the previous cycle ranks above every port that won, and among equals a pointer that advances every cycle decides. The write path ranks last. The reference model gives the grant figures of the sustained sweep for this rule with the octave 0 mapping above (``make -C model check``, see Verification).
 
 Registers
 ---------
