@@ -319,6 +319,7 @@ module ptm
       .response_popped   (response_popped[p]),
       .window_active     (window_active[p]),
       .last_admitted     (last_admitted[p]),
+      .port_granted      (port_granted[p]),
       .port_stalled      (port_stalled[p]),
       .read_error        (read_error[p])
     );
@@ -366,8 +367,7 @@ module ptm
     .bank_write        (bank_write),
     .bank_address      (bank_address),
     .bank_lane         (bank_lane),
-    .write_data        (write_data),
-    .port_granted      (port_granted)
+    .write_data        (write_data)
   );
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank

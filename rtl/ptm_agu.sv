@@ -34,6 +34,7 @@ module ptm_agu
 
   output logic                                   window_active,
   output logic                                   last_admitted,
+  output logic                                   port_granted,
   output logic                                   port_stalled,
   output logic                                   read_error
 );
@@ -48,8 +49,8 @@ module ptm_agu
   // one lane of an admitted window, as needed for every line
   typedef struct packed {
     logic [7:0]                rows;
-    logic [7:0]                reads;
-    logic [7:0]                pixels;
+    logic                      first_row;
+    logic                      busy;
     logic [2:0]                pair;
     logic                      word_even;
     logic                      word_odd;
@@ -63,9 +64,11 @@ module ptm_agu
   } lane_window_t;
 
   typedef struct packed {
-    logic                    error;
-    logic [1:0]              octave;
-    lane_window_t [1:0]      lane;
+    logic                       error;
+    logic [1:0]                 octave;
+    logic signed [COL_BITS-1:0] col;
+    logic [TILE_ROW_BITS-1:0]   row;
+    lane_window_t [1:0]         lane;
   } window_t;
 
   // bounds on col and row of one octave's requests, registered so that admission only compares
@@ -76,6 +79,8 @@ module ptm_agu
     limit_t parent_right;
     limit_t window_tiles;
     limit_t parent_tiles;
+    logic [HEIGHT_BITS-1:0] window_height;
+    logic [HEIGHT_BITS-1:0] parent_height;
   } limits_t;
 
   function automatic limits_t octave_limits(input logic [1:0] octave, input logic [WIDTH_BITS-1:0] width,
@@ -98,6 +103,38 @@ module ptm_agu
     octave_limits.parent_right = (parent_words << 2) - 10'd2;
     octave_limits.window_tiles = LIMIT_BITS'((window_height + 12'd7) >> 3);
     octave_limits.parent_tiles = LIMIT_BITS'((parent_height + 12'd3) >> 2) + 10'd1;
+    octave_limits.window_height = window_height[HEIGHT_BITS-1:0];
+    octave_limits.parent_height = parent_height[HEIGHT_BITS-1:0];
+  endfunction
+
+  // lines whose row lies in the frame: rows 8r to 8r+7 of a window, with height = 8q + m
+  function automatic logic [7:0] window_lines(input logic [TILE_ROW_BITS-1:0] row, input logic [HEIGHT_BITS-1:0] height);
+    if (row < height[10:3]) begin
+      window_lines = 8'hff;
+    end else if (row == height[10:3]) begin
+      window_lines = 8'hff >> (4'd8 - {1'b0, height[2:0]});
+    end else begin
+      window_lines = 8'h00;
+    end
+  endfunction
+
+  // rows 4r-4 to 4r+3 of a parent, with height = 4q + m, each half as rows 4s to 4s+3
+  function automatic logic [7:0] parent_lines(input logic [TILE_ROW_BITS-1:0] row, input logic [HEIGHT_BITS-1:0] height);
+    logic [HEIGHT_BITS-3:0] quarters;
+    logic [3:0]             partial;
+    quarters = height[10:2];
+    partial = 4'hf >> (3'd4 - {1'b0, height[1:0]});
+    parent_lines = '0;
+    if (9'(row) < quarters) begin
+      parent_lines[7:4] = 4'hf;
+    end else if (9'(row) == quarters) begin
+      parent_lines[7:4] = partial;
+    end
+    if (row != '0 && 9'(row) <= quarters) begin
+      parent_lines[3:0] = 4'hf;
+    end else if (row != '0 && 9'(row) == quarters + 9'd1) begin
+      parent_lines[3:0] = partial;
+    end
   endfunction
 
   // bit k set when start + k lies in [0, limit)
@@ -126,16 +163,16 @@ module ptm_agu
     line_banks = {pair_bit & {8{word_odd & line_read}}, pair_bit & {8{word_even & line_read}}};
   endfunction
 
-  // band halves of each octave read by the lines of reads
+  // band halves of each octave that a window reads, the parent's first half only in lines 0 to 3
   function automatic logic [OCTAVES-1:0][1:0] halves_read(input logic [1:0] octave, input logic window_half,
-                                                          input logic [1:0] parent_half, input logic [7:0] window_reads,
-                                                          input logic [7:0] parent_reads);
+                                                          input logic [1:0] parent_half, input logic window_busy,
+                                                          input logic parent_busy, input logic first_half_left);
     logic [1:0] parent_octave;
     parent_octave = octave + 2'd1;
     halves_read = '0;
-    halves_read[octave][window_half] = |window_reads;
-    halves_read[parent_octave][parent_half[0]] |= |parent_reads[3:0];
-    halves_read[parent_octave][parent_half[1]] |= |parent_reads[7:4];
+    halves_read[octave][window_half] = window_busy;
+    halves_read[parent_octave][parent_half[0]] |= parent_busy & first_half_left;
+    halves_read[parent_octave][parent_half[1]] |= parent_busy;
   endfunction
 
   // request register
@@ -162,8 +199,27 @@ module ptm_agu
   end
 
   // the limits follow the configuration while a request waits
+  limits_t [OCTAVES-1:0] limits_table;
+
+  always_comb begin
+    for (int o = 0; o < OCTAVES; o++) begin
+      limits_table[o] = octave_limits(2'(o), cfg_width, cfg_height);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    limits <= octave_limits(take ? req_octave : request_octave, cfg_width, cfg_height);
+    limits <= limits_table[take ? req_octave : request_octave];
+  end
+
+  // one-hot copies of the octaves steer the band state into admission
+  logic [OCTAVES-1:0] window_select;
+  logic [OCTAVES-1:0] parent_select;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      window_select <= OCTAVES'(1) << req_octave;
+      parent_select <= OCTAVES'(1) << (req_octave + 2'd1);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -249,7 +305,6 @@ module ptm_agu
   end
 
   window_t requested;
-  window_t refused;
 
   always_comb begin
     position_t  left [2];
@@ -263,6 +318,8 @@ module ptm_agu
 
     requested = '0;
     requested.octave = request_octave;
+    requested.col = request_col;
+    requested.row = request_row;
     left[WINDOW_LANE] = position_t'(request_col) <<< 2;
     left[PARENT_LANE] = (position_t'(request_col) <<< 1) - position_t'(4);
     skip[WINDOW_LANE] = {request_col[0], 2'b00};
@@ -270,16 +327,16 @@ module ptm_agu
     steps[WINDOW_LANE] = halo_steps(4, skip[WINDOW_LANE]);
     steps[PARENT_LANE] = halo_steps(2, skip[PARENT_LANE]);
 
-    requested.lane[WINDOW_LANE].rows = span_mask(position_t'({request_row, 3'b000}), octave_height[request_octave]);
-    requested.lane[WINDOW_LANE].pixels = span_mask(left[WINDOW_LANE], octave_width[request_octave]);
+    requested.lane[WINDOW_LANE].rows = window_lines(request_row, limits.window_height);
+    requested.lane[PARENT_LANE].rows = has_parent ? parent_lines(request_row, limits.parent_height) : 8'h00;
+    requested.lane[WINDOW_LANE].first_row = first_row[WINDOW_LANE];
+    requested.lane[PARENT_LANE].first_row = first_row[PARENT_LANE];
+    requested.lane[WINDOW_LANE].busy = window_reads;
+    requested.lane[PARENT_LANE].busy = parent_reads;
     requested.lane[WINDOW_LANE].pair = 3'(bank_of(request_octave, {request_row[0], 3'b000}, 1'b0));
     requested.lane[WINDOW_LANE].half = {2{request_row[0]}};
 
     parent_band_row = {request_row[1:0], 2'b00} + 4'd12;
-    if (has_parent) begin
-      requested.lane[PARENT_LANE].rows = span_mask(position_t'({request_row, 2'b00}) - position_t'(4), octave_height[parent_octave]);
-      requested.lane[PARENT_LANE].pixels = span_mask(left[PARENT_LANE], octave_width[parent_octave]);
-    end
     requested.lane[PARENT_LANE].pair = 3'(bank_of(parent_octave, parent_band_row, 1'b0));
     requested.lane[PARENT_LANE].half = {request_row[1], parent_band_row[3]};
 
@@ -299,7 +356,6 @@ module ptm_agu
       requested.lane[lane].left_odd = word[0];
       requested.lane[lane].word_even = word[0] ? right_ok[lane] : left_ok[lane] & ~requested.lane[lane].halo;
       requested.lane[lane].word_odd = word[0] ? left_ok[lane] & ~requested.lane[lane].halo : right_ok[lane];
-      requested.lane[lane].reads = requested.lane[lane].rows & {8{requested.lane[lane].word_even | requested.lane[lane].word_odd}};
 
       pair_odd = word[6:1];
       pair_even = pair_odd + {5'd0, word[0]};
@@ -308,10 +364,6 @@ module ptm_agu
         requested.lane[lane].address_odd[h] = address_of(octave, requested.lane[lane].half[h], pair_odd);
       end
     end
-
-    refused = '0;
-    refused.error = 1'b1;
-    refused.octave = request_octave;
   end
 
   // admission
@@ -328,14 +380,22 @@ module ptm_agu
   logic                      error;
   logic                      last_admitted_q;
 
-  assign window_count = rows_written[request_octave];
-  assign parent_count = rows_written[parent_octave];
-  assign window_retire = tile_retired[request_octave];
-  assign parent_retire = tile_retired[parent_octave];
+  always_comb begin
+    window_count = '0;
+    parent_count = '0;
+    window_retire = '0;
+    parent_retire = '0;
+    for (int o = 0; o < OCTAVES; o++) begin
+      window_count |= rows_written[o] & {ROW_COUNT_BITS{window_select[o]}};
+      parent_count |= rows_written[o] & {ROW_COUNT_BITS{parent_select[o]}};
+      window_retire |= tile_retired[o] & {TILE_ROW_BITS{window_select[o]}};
+      parent_retire |= tile_retired[o] & {TILE_ROW_BITS{parent_select[o]}};
+    end
+  end
 
   // the window's last row is 8r+7, the parent's 4r+3
-  assign window_written = ~window_reads | ({1'b0, request_row, 3'b111} < window_count) | octave_complete[request_octave];
-  assign parent_written = ~parent_reads | ({2'b00, request_row, 2'b11} < parent_count) | octave_complete[parent_octave];
+  assign window_written = ~window_reads | ({1'b0, request_row, 3'b111} < window_count) | |(octave_complete & window_select);
+  assign parent_written = ~parent_reads | ({2'b00, request_row, 2'b11} < parent_count) | |(octave_complete & parent_select);
 
   // the parent's lowest row 4r-4 lies in tile row (r-1)/2, and row 0 for r = 0
   assign window_retired = window_reads & (request_row < window_retire);
@@ -361,9 +421,12 @@ module ptm_agu
   assign move = issued | ~slot_valid[cur];
   assign at_boundary = ~slot_valid[cur] | line == 3'd7;
 
+  // A free slot takes the requested window in every cycle, so admission only sets its valid
+  // bit. An error window keeps the requested fields, and its error bit masks them.
   always_ff @(posedge clk) begin
-    if (admit) begin
-      slot[next_slot] <= error ? refused : requested;
+    if (!slot_valid[next_slot]) begin
+      slot[next_slot] <= requested;
+      slot[next_slot].error <= error;
     end
   end
 
@@ -377,15 +440,18 @@ module ptm_agu
   logic                   valid_after_issue;
   logic                   valid_after_hold;
 
-  // the first line of a window admitted now takes its banks from the fast terms above
+  // The first line of the requested window is loaded whether or not it is admitted, so that
+  // admission stays off this path. The arbiter ignores the banks of a port without a request,
+  // and the first line of an error window may read banks whose data is then masked.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       banks_step[lane] = line_banks(slot[cur].lane[lane].pair, slot[cur].lane[lane].word_even, slot[cur].lane[lane].word_odd,
-                                    slot[cur].lane[lane].rows[line + 3'd1], line + 3'd1);
+                                    slot[cur].lane[lane].rows[line + 3'd1] & ~slot[cur].error, line + 3'd1);
       banks_waiting[lane] = line_banks(slot[next_slot].lane[lane].pair, slot[next_slot].lane[lane].word_even,
-                                       slot[next_slot].lane[lane].word_odd, slot[next_slot].lane[lane].rows[0], 3'd0);
+                                       slot[next_slot].lane[lane].word_odd, slot[next_slot].lane[lane].first_row & ~slot[next_slot].error,
+                                       3'd0);
       banks_admitted[lane] = line_banks(requested.lane[lane].pair, requested.lane[lane].word_even, requested.lane[lane].word_odd,
-                                        admit & ~error & first_row[lane], 3'd0);
+                                        first_row[lane], 3'd0);
       banks_following[lane] = slot_valid[next_slot] ? banks_waiting[lane] : banks_admitted[lane];
     end
   end
@@ -428,27 +494,22 @@ module ptm_agu
     end
   end
 
-  // band halves still to be read, after an issue and after a hold
-  logic [1:0][OCTAVES-1:0][1:0] busy;
+  // band halves still to be read
+  // A half counts as read from admission until the window's last line in it is granted, and one
+  // cycle longer, which keeps the grant off this path. The writer then only waits longer.
+  logic [OCTAVES-1:0][1:0] busy;
 
   always_comb begin
-    logic [7:0] lines_left;
-    for (int after = 0; after < 2; after++) begin
-      busy[after] = '0;
-      for (int s = 0; s < 2; s++) begin
-        lines_left = s == int'(cur) ? 8'hff << (line + 3'(after)) : 8'hff;
-        if (s == int'(cur) && after == 1 && line == 3'd7) begin
-          lines_left = '0;
-        end
-        if (slot_valid[s]) begin
-          busy[after] |= halves_read(slot[s].octave, slot[s].lane[WINDOW_LANE].half[0], slot[s].lane[PARENT_LANE].half,
-                                     slot[s].lane[WINDOW_LANE].reads & lines_left, slot[s].lane[PARENT_LANE].reads & lines_left);
-        end
+    busy = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (slot_valid[s] && !slot[s].error) begin
+        busy |= halves_read(slot[s].octave, slot[s].lane[WINDOW_LANE].half[0], slot[s].lane[PARENT_LANE].half,
+                            slot[s].lane[WINDOW_LANE].busy, slot[s].lane[PARENT_LANE].busy, s != int'(cur) || !line[2]);
       end
-      if (admit && !error) begin
-        busy[after] |= halves_read(requested.octave, requested.lane[WINDOW_LANE].half[0], requested.lane[PARENT_LANE].half,
-                                   requested.lane[WINDOW_LANE].reads, requested.lane[PARENT_LANE].reads);
-      end
+    end
+    if (admit && !error) begin
+      busy |= halves_read(requested.octave, requested.lane[WINDOW_LANE].half[0], requested.lane[PARENT_LANE].half,
+                          requested.lane[WINDOW_LANE].busy, requested.lane[PARENT_LANE].busy, 1'b1);
     end
   end
 
@@ -457,7 +518,7 @@ module ptm_agu
       half_busy <= '0;
       window_active <= 1'b0;
     end else begin
-      half_busy <= busy[issued];
+      half_busy <= busy;
       window_active <= issued ? valid_after_issue : valid_after_hold;
     end
   end
@@ -489,35 +550,69 @@ module ptm_agu
   assign last_admitted = last_admitted_q;
 
   // events
+  // an error window is answered without banks and does not count as granted
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      port_granted <= 1'b0;
       port_stalled <= 1'b0;
       read_error <= 1'b0;
     end else begin
+      port_granted <= issued & ~slot[cur].error;
       port_stalled <= request & ~grant;
       read_error <= admit & error;
     end
   end
 
-  // line control, carried to the crossbar's first level
-  row_control_t control_now;
-  row_control_t control_stage [2:5];
+  // line control: position and flags at the grant, pixel masks one stage later
+  typedef struct packed {
+    logic                        error;
+    logic signed [COL_BITS-1:0]  col;
+    logic [1:0][HEIGHT_BITS-1:0] width;
+    logic [1:0]                  in_frame;
+    logic [1:0][1:0]             shift;
+    logic [1:0]                  left_odd;
+    logic [1:0]                  halo;
+    logic [1:0][2:0]             halo_offset;
+  } issue_t;
+
+  issue_t       issue_now;
+  issue_t       issue_q;
+  row_control_t control_masked;
+  row_control_t control_stage [3:5];
   logic [5:2]   valid_stage;
 
   always_comb begin
-    control_now.error = slot[cur].error;
+    issue_now.error = slot[cur].error;
+    issue_now.col = slot[cur].col;
+    issue_now.width[WINDOW_LANE] = octave_width[slot[cur].octave];
+    issue_now.width[PARENT_LANE] = octave_width[slot[cur].octave + 2'd1];
     for (int lane = 0; lane < 2; lane++) begin
-      control_now.lane[lane].pixels = slot[cur].lane[lane].pixels & {8{slot[cur].lane[lane].rows[line]}};
-      control_now.lane[lane].shift = slot[cur].lane[lane].shift;
-      control_now.lane[lane].left_odd = slot[cur].lane[lane].left_odd;
-      control_now.lane[lane].halo = slot[cur].lane[lane].halo;
-      control_now.lane[lane].halo_offset = slot[cur].lane[lane].halo_offset;
+      issue_now.in_frame[lane] = slot[cur].lane[lane].rows[line] & ~slot[cur].error;
+      issue_now.shift[lane] = slot[cur].lane[lane].shift;
+      issue_now.left_odd[lane] = slot[cur].lane[lane].left_odd;
+      issue_now.halo[lane] = slot[cur].lane[lane].halo;
+      issue_now.halo_offset[lane] = slot[cur].lane[lane].halo_offset;
+    end
+  end
+
+  always_comb begin
+    position_t left [2];
+    left[WINDOW_LANE] = position_t'(issue_q.col) <<< 2;
+    left[PARENT_LANE] = (position_t'(issue_q.col) <<< 1) - position_t'(4);
+    control_masked.error = issue_q.error;
+    for (int lane = 0; lane < 2; lane++) begin
+      control_masked.lane[lane].pixels = span_mask(left[lane], issue_q.width[lane]) & {8{issue_q.in_frame[lane]}};
+      control_masked.lane[lane].shift = issue_q.shift[lane];
+      control_masked.lane[lane].left_odd = issue_q.left_odd[lane];
+      control_masked.lane[lane].halo = issue_q.halo[lane];
+      control_masked.lane[lane].halo_offset = issue_q.halo_offset[lane];
     end
   end
 
   always_ff @(posedge clk) begin
-    control_stage[2] <= control_now;
-    for (int stage = 3; stage <= 5; stage++) begin
+    issue_q <= issue_now;
+    control_stage[3] <= control_masked;
+    for (int stage = 4; stage <= 5; stage++) begin
       control_stage[stage] <= control_stage[stage-1];
     end
   end

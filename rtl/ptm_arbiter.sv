@@ -20,9 +20,7 @@ module ptm_arbiter
   output logic [BANKS-1:0]                      bank_write,
   output logic [BANKS-1:0][ADDR_BITS-1:0]       bank_address,
   output logic [BANKS-1:0][2:0]                 bank_lane,
-  output logic [WORD_BITS-1:0]                  write_data,
-
-  output logic [PORTS-1:0]                      port_granted
+  output logic [WORD_BITS-1:0]                  write_data
 );
 
   // above[q][p] is set when port q ranks above port p in this cycle
@@ -151,20 +149,16 @@ module ptm_arbiter
     if (core_reset) begin
       bank_enable <= '0;
       bank_write <= '0;
-      port_granted <= '0;
     end else begin
       bank_enable <= enable_next;
       bank_write <= write_next;
-      port_granted <= request & grant;
     end
   end
 
   always_ff @(posedge clk) begin
     bank_address <= address_next;
     bank_lane <= lane_next;
-    if (|wr_grant) begin
-      write_data <= wr_grant[1] ? wr_data[1] : wr_data[0];
-    end
+    write_data <= wr_grant[0] ? wr_data[0] : wr_data[1];
   end
 
 endmodule
