@@ -14,7 +14,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [get_ports s_axis_tready]
+set_load 5 [get_ports s_axis_tready]
 set_load 10 [get_ports -filter "direction == output" {rd*_rsp_* rd*_req_ready}]
 set_load 10 [get_ports {hreadyout hresp hrdata* irq}]
 set_load 5 [get_ports scan_out*]
