@@ -73,7 +73,8 @@ module ptm_align
 
   // halo store: right columns of the last window and parent, one clock gate a row
   for (genvar i = 0; i < 8; i++) begin : gen_halo_row
-    logic halo_clk;
+    logic                      halo_clk;
+    logic [1:0][HALO_BITS-1:0] columns;
 
     ptm_clock_gate u_gate (
       .clk         (clk),
@@ -81,8 +82,6 @@ module ptm_align
       .test_enable (test_mode),
       .gated_clk   (halo_clk)
     );
-
-    logic [1:0][HALO_BITS-1:0] columns;
 
     always_ff @(posedge halo_clk) begin
       for (int lane = 0; lane < 2; lane++) begin
@@ -103,20 +102,28 @@ module ptm_align
   logic [STORE_BITS:0]       store_count;
   logic                      pop;
   logic                      out_free;
+  logic                      stored;
   logic                      from_store;
   logic                      push;
+  logic [STORE_BITS:0]       count_taken;
+  logic [STORE_BITS:0]       count_held;
 
   assign incoming.error = control_q.error;
   assign incoming.last = row == 3'd7;
   assign incoming.data = {merged[PARENT_LANE], merged[WINDOW_LANE]};
 
+  // rsp_ready arrives late, so the queue state is prepared for both outcomes and selected by it
   assign pop = rsp_valid & rsp_ready;
   assign out_free = ~out_valid | pop;
-  assign from_store = out_free & store_count != '0;
-  assign push = valid_q & ~(out_free & store_count == '0);
+  assign stored = store_count != '0;
+  assign from_store = out_free & stored;
+  assign push = valid_q & ~(out_free & ~stored);
+  assign count_taken = store_count + (STORE_BITS + 1)'(valid_q & stored) - (STORE_BITS + 1)'(stored);
+  assign count_held = store_count + (STORE_BITS + 1)'(valid_q);
 
   for (genvar e = 0; e < STORE_DEPTH; e++) begin : gen_entry
-    logic entry_clk;
+    logic      entry_clk;
+    response_t entry;
 
     ptm_clock_gate u_gate (
       .clk         (clk),
@@ -124,8 +131,6 @@ module ptm_align
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
-
-    response_t entry;
 
     always_ff @(posedge entry_clk) begin
       entry <= incoming;
@@ -151,7 +156,7 @@ module ptm_align
       if (from_store) begin
         read_pointer <= read_pointer == STORE_BITS'(STORE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
       end
-      store_count <= store_count + (STORE_BITS + 1)'(push) - (STORE_BITS + 1)'(from_store);
+      store_count <= out_free ? count_taken : count_held;
       response_popped <= pop;
     end
   end
