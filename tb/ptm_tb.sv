@@ -794,6 +794,7 @@ module ptm_tb;
   // figures
 
   bit measure_latency;
+  int isolated_missed;
   int first_data_worst;
   int window_worst;
   bit window_stalled [PORTS];
@@ -855,11 +856,16 @@ module ptm_tb;
             kept[f] = 1;
       if (kept == 0) begin
         int f;
+        string found;
         for (f = 63; f > 0 && !request.candidates[f]; f--) ;
-        fail($sformatf("port %0d %s row %0d: data %s, expected %s (frame %0d, %0dx%0d)",
+        found = "no stored frame";
+        for (int g = frame_floor; g < frames.size(); g++)
+          if (frames[g].response_row(request.octave, request.col, request.row, i) == data)
+            found = $sformatf("frame %0d", g);
+        fail($sformatf("port %0d %s row %0d: data %s, expected %s (frame %0d, %0dx%0d); the data matches %s",
                        p, request.name(), i, row_text(data),
                        row_text(frames[f].response_row(request.octave, request.col, request.row, i)),
-                       f, frames[f].width, frames[f].height));
+                       f, frames[f].width, frames[f].height, found));
       end
       request.candidates = kept;
     end
@@ -965,12 +971,12 @@ module ptm_tb;
       if (core_reset_edges >= 3) begin
         if (core_judge) begin
           if (s_axis_tready)
-            fail("s_axis_tready high in core reset");
+            fail($sformatf("s_axis_tready high at rising edge %0d after rst_n fell", core_reset_edges));
           for (int p = 0; p < PORTS; p++) begin
             if (req_ready[p])
-              fail($sformatf("rd%0d_req_ready high in core reset", p));
+              fail($sformatf("rd%0d_req_ready high at rising edge %0d after rst_n fell", p, core_reset_edges));
             if (rsp_valid[p])
-              fail($sformatf("rd%0d_rsp_valid high in core reset", p));
+              fail($sformatf("rd%0d_rsp_valid high at rising edge %0d after rst_n fell", p, core_reset_edges));
           end
         end
         if (core_reset_edges == 3)
@@ -1204,8 +1210,11 @@ module ptm_tb;
             request = queue_request(first_port + p, o, cols[n], row);
             request.isolated = isolated;
             p = (p + 1) % ports;
-            if (isolated)
-              wait_request(request);
+            if (isolated) begin
+              wait_request(request, 2000);
+              if (!request.done)
+                isolated_missed++;
+            end
           end
     end
     wait_quiet();
@@ -1280,6 +1289,7 @@ module ptm_tb;
   task automatic test_workload();
     real rate;
     real lowest;
+    bit measured;
     int height;
     height = 96;
     configure(120, height, 32'h1);
@@ -1304,9 +1314,11 @@ module ptm_tb;
     cycles(EVENT_DELAY + 100);
 
     lowest = 100.0;
+    measured = 1;
     for (int p = 0; p < PORTS; p++) begin
       if (measure_start[p] < 0 || measured_cycles[p] < 1000) begin
         fail($sformatf("port %0d: first pass not over in time (%0d cycles measured)", p, measured_cycles[p]));
+        measured = 0;
         continue;
       end
       rate = 100.0 * real'(measured_rows[p]) / real'(measured_cycles[p]);
@@ -1315,8 +1327,10 @@ module ptm_tb;
       if (rate < lowest)
         lowest = rate;
     end
-    $display("FIGURE grant_rate_pct %0.2f", lowest);
-    $display("FIGURE grant_min_of_8 %0d", grant_min_of_8);
+    if (measured) begin
+      $display("FIGURE grant_rate_pct %0.2f", lowest);
+      $display("FIGURE grant_min_of_8 %0d", grant_min_of_8);
+    end
     $display("FIGURE stream_throttle_cycles %0d", throttle_cycles);
     if (lowest < 87.5)
       fail($sformatf("grant rate %0.2f%% below 87.5%%", lowest));
@@ -1383,8 +1397,10 @@ module ptm_tb;
     check_counters();
     for (int p = 0; p < PORTS; p++)
       ahb_expect(REG_STALL + 12'(4 * p), 0, 32'hFFFFFFFF);
-    $display("FIGURE first_data_cycles %0d", first_data_worst);
-    $display("FIGURE window_cycles %0d", window_worst);
+    if (isolated_missed == 0 && first_data_worst > 0) begin
+      $display("FIGURE first_data_cycles %0d", first_data_worst);
+      $display("FIGURE window_cycles %0d", window_worst);
+    end
     if (first_data_worst > 9)
       fail($sformatf("first response row %0d cycles after the handshake, limit 9", first_data_worst));
     if (window_worst > 8)
@@ -1602,11 +1618,22 @@ module ptm_tb;
   // tall: a 1080-line stripe to the last tile row of every octave
 
   task automatic test_tall();
+    ptm_request beyond [$];
     configure(8, 1080, 32'h1);
     core_release();
     stream_gap = 0;
     push_lines(8, 1080, 1);
-    follow(4'b1111, -2, 25);
+    follow(4'b0111, -2, 25);
+
+    // tile rows below the last line are admitted without waiting for the frame's end
+    wait_lines(100);
+    port_mode[3] = PORT_QUEUE;
+    beyond.push_back(queue_request(3, 3, 1, 17));
+    beyond.push_back(queue_request(3, 3, -1, 40));
+    beyond.push_back(queue_request(3, 2, 0, 40));
+    foreach (beyond[n])
+      wait_request(beyond[n], 300);
+    follow(4'b1000, -2, 25);
     wait_stream_sent();
     wait_quiet();
     probe_resident(0);
@@ -1807,6 +1834,7 @@ module ptm_tb;
     ahb_write(REG_HEIGHT, 32);
     ahb_write(REG_CTRL, 32'h1);
     cycles(CONFIG_SETTLE);
+    check_status(32'h10, 32'h10);
     core_release();
     cycles(100);
     check_status(32'h09, 32'h1F);
@@ -2108,6 +2136,7 @@ module ptm_tb;
     tready_back = 0;
     req_ready_back = 0;
     measure_latency = 0;
+    isolated_missed = 0;
     first_data_worst = 0;
     window_worst = 0;
     measuring = 0;
