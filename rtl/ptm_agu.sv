@@ -189,8 +189,10 @@ module ptm_agu
   assign req_ready = ready_q & ~core_reset;
   assign take = req_valid & req_ready;
 
+  // An empty register follows the port's inputs, so only request_full and ready_q depend on
+  // req_valid, and the handshake edge loads the request that is taken.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (!request_full) begin
       request_octave <= req_octave;
       request_col <= req_col;
       request_row <= req_row;
@@ -208,7 +210,7 @@ module ptm_agu
   end
 
   always_ff @(posedge clk) begin
-    limits <= limits_table[take ? req_octave : request_octave];
+    limits <= limits_table[request_full ? request_octave : req_octave];
   end
 
   // one-hot copies of the octaves steer the band state into admission
@@ -216,7 +218,7 @@ module ptm_agu
   logic [OCTAVES-1:0] parent_select;
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (!request_full) begin
       window_select <= OCTAVES'(1) << req_octave;
       parent_select <= OCTAVES'(1) << (req_octave + 2'd1);
     end

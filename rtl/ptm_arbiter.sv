@@ -115,10 +115,27 @@ module ptm_arbiter
   end
 
   // bank commands
-  logic [BANKS-1:0]                 enable_next;
-  logic [BANKS-1:0]                 write_next;
-  logic [BANKS-1:0][ADDR_BITS-1:0]  address_next;
-  logic [BANKS-1:0][2:0]            lane_next;
+  // The two lanes of a port never share a bank, so each port's address for a bank is chosen
+  // before the grant, which then only selects among the ports.
+  logic [PORTS-1:0][BANKS-1:0][ADDR_BITS-1:0] port_address;
+  logic [PORTS-1:0][BANKS-1:0]                port_parent;
+  logic [BANKS-1:0]                           enable_next;
+  logic [BANKS-1:0]                           write_next;
+  logic [BANKS-1:0][ADDR_BITS-1:0]            address_next;
+  logic [BANKS-1:0][2:0]                      lane_next;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        port_parent[p][b] = lane_banks[p][PARENT_LANE][b];
+        if (b < BANKS / 2) begin
+          port_address[p][b] = port_parent[p][b] ? lane_address_even[p][PARENT_LANE] : lane_address_even[p][WINDOW_LANE];
+        end else begin
+          port_address[p][b] = port_parent[p][b] ? lane_address_odd[p][PARENT_LANE] : lane_address_odd[p][WINDOW_LANE];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -127,12 +144,10 @@ module ptm_arbiter
       address_next[b] = '0;
       lane_next[b] = '0;
       for (int p = 0; p < PORTS; p++) begin
-        for (int lane = 0; lane < 2; lane++) begin
-          if (grant[p] && lane_banks[p][lane][b]) begin
-            enable_next[b] = 1'b1;
-            address_next[b] |= b < BANKS / 2 ? lane_address_even[p][lane] : lane_address_odd[p][lane];
-            lane_next[b] |= 3'(2 * p + lane);
-          end
+        if (grant[p] && port_banks[p][b]) begin
+          enable_next[b] = 1'b1;
+          address_next[b] |= port_address[p][b];
+          lane_next[b] |= {2'(p), port_parent[p][b]};
         end
       end
       for (int k = 0; k < 2; k++) begin
