@@ -310,7 +310,7 @@ The registers occupy 4 KiB at the ``hclk`` side. Transfers are zero wait state, 
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is a register output of the ``hclk`` domain.
 
-The configuration is ``CTRL``, ``WIDTH`` and ``HEIGHT``. After a write to any of them, the whole set is sent to the core by a handshake across the clock domains, and the core applies the newest set that it has received at the next frame start. Writes that arrive while a handshake is under way are sent in the following handshake. Reading a configuration register returns the value written, whether or not the core has applied it.
+The configuration is ``CTRL``, ``WIDTH`` and ``HEIGHT``. After a write to any of them, the whole set is sent to the core by a handshake across the clock domains, and the core applies the newest set that it has received at the next frame start. Until the first frame start after a reset of the core, no frame is open, and the core applies every set at once when it arrives. ``STATUS.CONFIG_BUSY`` is clear once the newest written set has reached the core. Writes that arrive while a handshake is under way are sent in the following handshake. Reading a configuration register returns the value written, whether or not the core has applied it.
 
 The status registers (``STATUS`` to ``STALL_3``) show a snapshot that the core sends continually by a second handshake. A snapshot is at most about 40 ``clk`` cycles old when read. Events in the core set their ``IRQ_STATUS`` bits when the snapshot that carries them arrives. An event that happens during a reset of either domain may be lost.
 
