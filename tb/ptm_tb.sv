@@ -174,8 +174,8 @@ module ptm_tb;
     sent_cycle = cycle;
   endfunction
 
-  // An event sets its bit some time after the bench sees it. It may be
-  // seen from the event on and must be seen EVENT_DELAY cycles later.
+  // an event sets its bit some time after the bench sees it, so the bit may be
+  // set from the event on and must be set EVENT_DELAY cycles later
   function automatic void irq_event(int bit_index);
     irq_last_event[bit_index] = cycle;
     if (irq_possible[bit_index] < 0)
@@ -509,7 +509,6 @@ module ptm_tb;
     if (frame.beats >= 4 && frame_certain < frame.index)
       frame_certain = frame.index;
     if (frame.complete()) begin
-      frame.done_cycle = cycle;
       frames_done++;
       irq_event(IRQ_FRAME_DONE);
     end
@@ -719,12 +718,10 @@ module ptm_tb;
 
   bit release_pending;
   bit [3:0] release_ports;
-  real release_time;
 
   always @(negedge clk) begin
     if (release_pending) begin
       rst_n = 1;
-      release_time = $realtime;
       release_pending = 0;
       stream_hold = 0;
       for (int p = 0; p < PORTS; p++)
@@ -1944,7 +1941,6 @@ module ptm_tb;
   task automatic test_lag();
     ptm_request request;
     ptm_request waiting [$];
-    ptm_request old [$];
     configure(16, 128, 32'h1);
     ahb_write(REG_IRQ_ENABLE, 32'h8);
     core_release();
@@ -1985,9 +1981,7 @@ module ptm_tb;
     // tile row 10 has retired, tile row 11 is still resident
     request = queue_request(0, 0, 6, 10);
     request.must_error = 1;
-    old.push_back(request);
-    request = queue_request(1, 0, 6, 11);
-    old.push_back(request);
+    void'(queue_request(1, 0, 6, 11));
     wait_quiet(20000, 4'b0011);
     cycles(EVENT_DELAY);
     ahb_expect(REG_IRQ_STATUS, 32'h8, 32'h8);
@@ -2129,7 +2123,6 @@ module ptm_tb;
     rows_seen = 0;
     release_pending = 0;
     release_ports = 0;
-    release_time = 0;
     core_judge = 0;
     core_reset_edges = 0;
     core_release_edges = -1;

@@ -23,12 +23,6 @@ package ptm_tb_pkg;
   localparam int IRQ_OVERFLOW = 2;
   localparam int IRQ_READ_ERROR = 3;
 
-  // STATUS bits
-  localparam int STATUS_CONFIG_VALID = 0;
-  localparam int STATUS_FRAME_OPEN = 1;
-  localparam int STATUS_FRAME_COMPLETE = 2;
-  localparam int STATUS_ENABLED = 3;
-
   class ptm_random;
     local longint unsigned state;
 
@@ -74,7 +68,6 @@ package ptm_tb_pkg;
     int beats;
     int lines;
     longint start_cycle;
-    longint done_cycle;
     local int base [OCTAVES];
     local byte unsigned pixels [];
 
@@ -88,7 +81,6 @@ package ptm_tb_pkg;
       beats = 0;
       lines = 0;
       start_cycle = 0;
-      done_cycle = -1;
       size = 0;
       for (int o = 0; o < OCTAVES; o++) begin
         base[o] = size;
@@ -185,8 +177,8 @@ package ptm_tb_pkg;
       return 1;
     endfunction
 
-    // The writer retires tile row t before the first word of tile row t+2.
-    // Taken here as possible from the first beat of the first line feeding it.
+    // the writer retires tile row t before the first word of tile row t+2, taken
+    // here as possible from the first beat of the first line that feeds it
     function bit tile_retired(int o, int tile);
       int next_row;
       next_row = 8 * (tile + 2);
