@@ -746,6 +746,7 @@ module ptm_tb;
     low = frame_floor;
     if (frame_certain > low)
       low = frame_certain;
+    request.error_low = low;
     if (frame_open && frame_current > low)
       if (cycle >= frames[frame_current].start_cycle + 4 && !frames[frame_current - 1].port_hold[p])
         low = frame_current;
@@ -773,13 +774,20 @@ module ptm_tb;
     return request.low;
   endfunction
 
+  // a request held back at a frame start may still get the error response of the old frame
+  function automatic int request_error_low(ptm_request request);
+    if (request.error_low < frame_floor)
+      return frame_floor;
+    return request.error_low;
+  endfunction
+
   function automatic void update_may_error();
     for (int p = 0; p < PORTS; p++)
       foreach (outstanding[p][n]) begin
         ptm_request request;
         request = outstanding[p][n];
         if (request.rows == 0 && !request.may_error)
-          for (int f = request_low(request); f <= request_high(request); f++)
+          for (int f = request_error_low(request); f <= request_high(request); f++)
             if (frames[f].window_retired(request.octave, request.col, request.row)) begin
               request.may_error = 1;
               irq_maybe(IRQ_READ_ERROR);
@@ -827,7 +835,9 @@ module ptm_tb;
       if (request.error) begin
         irq_event(IRQ_READ_ERROR);
         if (!request.may_error && !request.must_error)
-          fail($sformatf("port %0d %s: error response, but no tile row it reads can have retired", p, request.name()));
+          fail($sformatf("port %0d %s taken at cycle %0d: error response, but no tile row it reads can have retired (frames %0d to %0d, %0d lines into frame %0d)",
+                         p, request.name(), request.handshake, request_error_low(request), request_high(request),
+                         frames[frames.size() - 1].lines, frames.size() - 1));
       end else begin
         if (request.must_error)
           fail($sformatf("port %0d %s: data response for a retired tile row, expected the error response", p, request.name()));
