@@ -8,14 +8,14 @@ module ptm_reset_sync (
   // assertion is synchronized too, so every output of the domain moves on a clock edge
   logic stage1;
   logic stage2;
-  logic reset_q;
 
   always_ff @(posedge clk) begin
     stage1 <= reset_n_async;
     stage2 <= stage1;
-    reset_q <= ~stage2 & ~test_mode;
   end
 
-  assign reset = reset_q;
+  // the reset leaves the second stage without a further register, so that the gated ready
+  // outputs are low at the third edge after rst_n falls
+  assign reset = ~stage2 & ~test_mode;
 
 endmodule
