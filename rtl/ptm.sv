@@ -164,6 +164,8 @@ module ptm
   logic                                 config_req;
   logic                                 config_ack;
   logic                                 config_want;
+  logic                                 config_alive;
+  logic                                 config_fresh;
   logic                                 config_enable;
   logic [3:0]                           config_port_hold;
   logic [6:0]                           config_width;
@@ -248,6 +250,8 @@ module ptm
     .config_req          (config_req),
     .config_ack          (config_ack),
     .config_want         (config_want),
+    .config_alive        (config_alive),
+    .config_fresh        (config_fresh),
     .config_enable       (config_enable),
     .config_port_hold    (config_port_hold),
     .config_width        (config_width),
@@ -425,6 +429,8 @@ module ptm
     .config_req         (config_req),
     .config_ack         (config_ack),
     .config_want        (config_want),
+    .config_alive       (config_alive),
+    .config_fresh       (config_fresh),
     .config_enable      (config_enable),
     .config_port_hold   (config_port_hold),
     .config_width       (config_width),

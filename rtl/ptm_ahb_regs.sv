@@ -18,6 +18,8 @@ module ptm_ahb_regs (
   output logic                                config_req,
   input  logic                                config_ack,
   input  logic                                config_want,
+  input  logic                                config_alive,
+  output logic                                config_fresh,
   output logic                                config_enable,
   output logic [3:0]                          config_port_hold,
   output logic [6:0]                          config_width,
@@ -68,8 +70,10 @@ module ptm_ahb_regs (
   logic        config_dirty;
   logic        config_ack_sync;
   logic        config_want_sync;
+  logic        config_alive_sync;
   logic        settled;
   logic        send;
+  logic        abandon;
   logic        held_clk;
 
   logic        status_req_sync;
@@ -158,9 +162,19 @@ module ptm_ahb_regs (
     .sync_out (config_want_sync)
   );
 
-  // the core may capture the held set for three clk cycles after a reset here drops the
-  // request, so no new set is loaded in the first cycle after the reset
-  assign send = ~config_req & ~config_ack_sync & (config_dirty | config_want_sync) & settled;
+  ptm_sync u_config_alive_sync (
+    .clk      (hclk),
+    .reset    (reset),
+    .async_in (config_alive),
+    .sync_out (config_alive_sync)
+  );
+
+  // Written sets wait while the core is in reset, and a request under way is abandoned, so
+  // that the core asks afresh once released and gets every write made meanwhile. The core may
+  // capture the held set for three clk cycles after the request drops here, so no new set is
+  // loaded in the first cycle after a reset or an abandoned request.
+  assign send = ~config_req & ~config_ack_sync & ((config_dirty & config_alive_sync) | config_want_sync) & settled;
+  assign abandon = config_req & ~config_alive_sync;
 
   always_ff @(posedge hclk) begin
     if (reset) begin
@@ -168,13 +182,13 @@ module ptm_ahb_regs (
       config_req <= 1'b0;
       config_dirty <= 1'b0;
     end else begin
-      settled <= 1'b1;
+      settled <= ~abandon;
       if (send) begin
         config_req <= 1'b1;
-      end else if (config_ack_sync) begin
+      end else if (config_ack_sync | abandon) begin
         config_req <= 1'b0;
       end
-      config_dirty <= (config_dirty & ~send) | config_written;
+      config_dirty <= (config_dirty & ~send) | config_written | (abandon & carries_write);
     end
   end
 
@@ -194,7 +208,9 @@ module ptm_ahb_regs (
     .gated_clk   (held_clk)
   );
 
+  // only a set sent after the core asked for one ends the core's start-up
   always_ff @(posedge held_clk) begin
+    config_fresh <= config_want_sync;
     config_enable <= ctrl_enable;
     config_port_hold <= ctrl_port_hold;
     config_width <= width;

@@ -6,6 +6,8 @@ module ptm_ctrl (
   input  logic                                config_req,
   output logic                                config_ack,
   output logic                                config_want,
+  output logic                                config_alive,
+  input  logic                                config_fresh,
   input  logic                                config_enable,
   input  logic [3:0]                          config_port_hold,
   input  logic [6:0]                          config_width,
@@ -47,6 +49,7 @@ module ptm_ctrl (
   logic        capture;
   logic        captured;
   logic        received_clk;
+  logic        received_fresh;
   logic        received_enable;
   logic [3:0]  received_port_hold;
   logic [6:0]  received_width;
@@ -86,10 +89,13 @@ module ptm_ctrl (
 
   assign capture = config_req_sync & ~config_ack;
 
+  // The core asks once its reset has ended. A set sent before the core asked is applied but
+  // leaves the ready outputs low, because a write may have followed it during the reset.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       config_ack <= 1'b0;
-      config_want <= 1'b1;
+      config_want <= 1'b0;
+      config_alive <= 1'b0;
       captured <= 1'b0;
     end else begin
       if (capture) begin
@@ -97,8 +103,11 @@ module ptm_ctrl (
       end else if (~config_req_sync) begin
         config_ack <= 1'b0;
       end
-      if (capture) begin
+      config_alive <= 1'b1;
+      if (capture & config_fresh) begin
         config_want <= 1'b0;
+      end else if (~config_alive) begin
+        config_want <= 1'b1;
       end
       captured <= capture;
     end
@@ -113,6 +122,7 @@ module ptm_ctrl (
   );
 
   always_ff @(posedge received_clk) begin
+    received_fresh <= config_fresh;
     received_enable <= config_enable;
     received_port_hold <= config_port_hold;
     received_width <= config_width;
@@ -171,7 +181,7 @@ module ptm_ctrl (
       frame_complete <= 1'b0;
       frame_count <= '0;
     end else begin
-      if (captured) begin
+      if (captured & received_fresh) begin
         core_ready <= 1'b1;
       end
       frame_restart <= start_frame;
