@@ -1000,16 +1000,22 @@ module ptm_tb;
       core_reset_edges = 0;
       if (core_release_edges >= 0) begin
         core_release_edges++;
-        if (s_axis_tready)
+        if (s_axis_tready && !tready_back) begin
           tready_back = 1;
-        req_ready_back |= req_ready;
-        if (core_release_edges == 25) begin
-          if (!tready_back)
-            fail("s_axis_tready not high within 24 cycles of the core reset's release");
-          if (req_ready_back != 4'hF)
-            fail($sformatf("rdN_req_ready not high within 24 cycles of the core reset's release (seen 0x%0x)", req_ready_back));
-          core_release_edges = -1;
+          if (core_release_edges > 25)
+            fail($sformatf("s_axis_tready high %0d cycles after the core reset's release, limit 24", core_release_edges - 1));
         end
+        for (int p = 0; p < PORTS; p++)
+          if (req_ready[p] && !req_ready_back[p]) begin
+            req_ready_back[p] = 1;
+            if (core_release_edges > 25)
+              fail($sformatf("rd%0d_req_ready high %0d cycles after the core reset's release, limit 24", p, core_release_edges - 1));
+          end
+        if (core_release_edges == 25 && (!tready_back || req_ready_back != 4'hF))
+          fail($sformatf("s_axis_tready %0d and rdN_req_ready 0x%0x not high within 24 cycles of the core reset's release",
+                         tready_back, req_ready_back));
+        if (core_release_edges >= 2000 || (tready_back && req_ready_back == 4'hF))
+          core_release_edges = -1;
       end
     end
   endfunction
