@@ -58,6 +58,7 @@ module ptm_ctrl (
   logic        start_frame;
   logic        apply;
   logic        applied_clk;
+  logic        started;
   logic        frame_open;
   logic        frame_complete;
   logic        rows_complete;
@@ -132,7 +133,8 @@ module ptm_ctrl (
   // applied configuration
   assign start_frame = frame_start_request & ~frame_restart & core_ready & drained & ~(|window_active) &
                        (~frame_open | (&(~port_hold | last_admitted)));
-  assign apply = start_frame | (captured & ~core_ready);
+  // until the first frame start no frame depends on the applied set, so each set applies on arrival
+  assign apply = start_frame | (captured & ~started);
 
   ptm_clock_gate u_applied_gate (
     .clk         (clk),
@@ -175,6 +177,7 @@ module ptm_ctrl (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       core_ready <= 1'b0;
+      started <= 1'b0;
       frame_restart <= 1'b0;
       admit_hold <= 1'b0;
       frame_open <= 1'b0;
@@ -183,6 +186,9 @@ module ptm_ctrl (
     end else begin
       if (captured & received_fresh) begin
         core_ready <= 1'b1;
+      end
+      if (start_frame) begin
+        started <= 1'b1;
       end
       frame_restart <= start_frame;
       admit_hold <= frame_start_request & ~start_frame & ~frame_restart;
