@@ -1,0 +1,116 @@
+THREADS ?= 8
+VT ?= LVT RVT
+PERIOD_PS := 909
+CORE_UTILIZATION := 46
+PLACE_DENSITY := 0.55
+FLOW_SDC := constraints/ptm_flow.sdc
+
+BUILD ?= build/ptm
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/ptm.v
+
+# rtl list from design.json
+DESIGN_JSON ?= design.json
+json = $(shell python3 -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); v=d.get("$(1)"); print(" ".join(v) if isinstance(v, list) else (v or ""))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+TOP ?= $(call json,top)
+RTL_FILES ?= $(call json,files)
+RTL_INC ?= $(call json,inc)
+RTL_DEFINES ?= $(call json,defines)
+endif
+
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+export BUILD_DIR := $(BUILD)
+export FLOW_VT := $(VT)
+export SYNTH_VT := $(VT)
+export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY FLOW_SDC NETLIST SYNTH_DIR TOP RTL_FILES RTL_INC RTL_DEFINES
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+STAGE := flow/stage.sh
+COMMON := flow/common.tcl
+TIMING := $(COMMON) $(FLOW_SDC)
+
+.PHONY: all synth floorplan pdn scan global_place scan_chains place ci-flow flow-rules \
+  check-floorplan check-floorplan-selftest model clean FORCE
+
+all: place
+
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+pdn: $(STAMPS)/pdn
+scan: $(STAMPS)/scan
+global_place: $(STAMPS)/global_place
+scan_chains: $(STAMPS)/scan_chains
+place: $(STAMPS)/place
+
+$(STAMPS)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no rtl files, $(DESIGN_JSON) is missing or empty"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAGE) synth $@ $(LOGS)/synth.log "$(TOP) $(PERIOD_PS) $(VT) $(RTL_FILES) $(RTL_INC) $(RTL_DEFINES)" "$(NETLIST)" \
+	  $(RTL_FILES) flow/synth.tcl -- yosys -c flow/synth.tcl
+	@cat $(SYNTH_DIR)/cells.rpt
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	@$(STAGE) floorplan $@ $(LOGS)/floorplan.log "$(CORE_UTILIZATION) $(VT) $(THREADS)" "$(BUILD)/2_1_floorplan.odb" \
+	  $< flow/floorplan.tcl $(COMMON) -- $(OPENROAD) flow/floorplan.tcl
+	@grep "^floorplan:" $(LOGS)/floorplan.log
+
+$(STAMPS)/pdn: $(STAMPS)/floorplan FORCE
+	@$(STAGE) pdn $@ $(LOGS)/pdn.log "$(THREADS)" "$(BUILD)/2_2_pdn.odb" \
+	  $< flow/pdn.tcl $(COMMON) -- $(OPENROAD) flow/pdn.tcl
+
+$(STAMPS)/scan: $(STAMPS)/pdn FORCE
+	@mkdir -p $(BUILD)/reports
+	@$(STAGE) scan $@ $(LOGS)/scan.log "$(THREADS)" "$(BUILD)/2_3_scan.odb" \
+	  $< flow/scan.tcl $(COMMON) -- $(OPENROAD) flow/scan.tcl
+
+$(STAMPS)/global_place: $(STAMPS)/scan FORCE
+	@$(STAGE) global_place $@ $(LOGS)/global_place.log "$(PLACE_DENSITY) $(THREADS)" "$(BUILD)/3_1_global_place.odb" \
+	  $< flow/global_place.tcl $(TIMING) -- $(OPENROAD) flow/global_place.tcl
+
+$(STAMPS)/scan_chains: $(STAMPS)/global_place FORCE
+	@$(STAGE) scan_chains $@ $(LOGS)/scan_chains.log "$(THREADS)" "$(BUILD)/3_2_scan_chains.odb" \
+	  $< flow/scan_chains.tcl $(TIMING) -- $(OPENROAD) flow/scan_chains.tcl
+	@grep "^scan:" $(LOGS)/scan_chains.log
+
+$(STAMPS)/place: $(STAMPS)/scan_chains FORCE
+	@$(STAGE) place $@ $(LOGS)/place.log "$(PLACE_DENSITY) $(THREADS)" "$(BUILD)/3_place.odb" \
+	  $< flow/place.tcl $(TIMING) -- $(OPENROAD) flow/place.tcl
+	@grep "^placement:" $(LOGS)/place.log
+
+# ci: the flow through placement, held to its rules and the floorplan
+ci-flow: flow-rules check-floorplan
+
+flow-rules: $(STAMPS)/place
+	@RULES_STAGE=3_place $(OPENROAD) flow/flow_rules.tcl > $(LOGS)/flow_rules.log 2>&1 || \
+	  { grep -v "^\[INFO\|^\[WARNING STA-1" $(LOGS)/flow_rules.log | tail -n 40; echo "flow rules: broken"; exit 1; }
+	@grep "^flow rules:" $(LOGS)/flow_rules.log
+
+CHECK_STAGE ?= 3_place
+check-floorplan: $(STAMPS)/place
+	@PLACED_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || \
+	  { grep "^check" $(LOGS)/check_floorplan.log; tail -n 5 $(LOGS)/check_floorplan.log; exit 1; }
+	@grep "^check" $(LOGS)/check_floorplan.log
+
+# the check must fail on a copy with a flipped bank, a macro and a cell in the keep-out and a
+# read-port pin on the south edge
+check-floorplan-selftest: $(STAMPS)/place
+	@PLACED_STAGE=3_place DAMAGED_STAGE=selftest_damaged $(OPENROAD) scripts/damage_floorplan.tcl > $(LOGS)/selftest_damage.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/selftest_damage.log; exit 1; }
+	@if PLACED_STAGE=selftest_damaged $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/selftest_check.log 2>&1; then \
+	  echo "selftest: the check passed a damaged floorplan"; exit 1; fi
+	@for rule in orientation keep-out pins; do \
+	  grep -q "^check $$rule: FAIL" $(LOGS)/selftest_check.log || { echo "selftest: no $$rule failure reported"; exit 1; }; done
+	@grep "FAIL" $(LOGS)/selftest_check.log
+	@echo "selftest: the check failed the damaged floorplan as it should"
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
