@@ -240,7 +240,7 @@ When a ``tuser`` beat arrives while a frame is open, the beat is held in the blo
 
 While the beat is held, a port with ``PORT_HOLD[N]`` set is still admitted up to and including its request marked last, and no other request is admitted. Once the conditions hold, the newest configuration received from the registers is applied, the row counts of every octave restart at zero, no tile row is retired, and the beat is taken as the first of the new frame. After a request marked last has been admitted on a port with ``PORT_HOLD[N]`` set, that port admits no further request until the next frame start. With ``PORT_HOLD[N]`` clear, ``rdN_req_last`` has no effect.
 
-The first ``tuser`` beat after a reset of the core does not wait, because no frame is open. Every ``tuser`` beat at a line start is a frame start, whether or not the applied ``ENABLE`` is set, so a configuration that sets ``ENABLE`` takes effect at the next ``tuser`` beat and that frame is stored. The stripe width and height used to zero pixels in a response are those applied when the window was admitted, so every row of a window uses one stripe's configuration.
+The first ``tuser`` beat after a reset of the core does not wait, because no frame is open. A frame start that applies a clear ``ENABLE`` opens no frame either. Its beats are dropped without being counted into lines, so the next ``tuser`` beat is a frame start wherever it falls, and it waits only until every admitted window has been read from the banks. Every ``tuser`` beat at a line start is a frame start, whether or not the applied ``ENABLE`` is set, so a configuration that sets ``ENABLE`` takes effect at the next ``tuser`` beat and that frame is stored. The stripe width and height used to zero pixels in a response are those applied when the window was admitted, so every row of a window uses one stripe's configuration.
 
 A frame is complete when its last line has been stored in every octave. The frame counter then advances and ``IRQ_STATUS.FRAME_DONE`` is set. The rows of a complete frame stay readable until the next frame start.
 
