@@ -331,7 +331,7 @@ Resets
    * - ``hresetn`` released
      - A transfer in the first cycle after release takes effect normally. The core keeps the configuration that it holds until the next write to ``CTRL``, ``WIDTH`` or ``HEIGHT`` sends a new set.
 
-``hresetn`` must be deasserted synchronously to ``hclk``, as AMBA requires, and its assertion is also taken at a rising edge of ``hclk``. ``rst_n`` may change at any time. Its assertion and its release both take effect at a rising edge of ``clk`` after synchronization, so every output of the core changes only at a rising edge of ``clk``.
+``hresetn`` must be deasserted synchronously to ``hclk``, as AMBA requires, and its assertion is also taken at a rising edge of ``hclk``. ``rst_n`` may change at any time. Its assertion and its release both take effect at a rising edge of ``clk`` after synchronization, so every output of the core changes only at a rising edge of ``clk``. A low pulse of ``rst_n`` must span at least three rising edges of ``clk``, because a shorter one may be missed by the synchronizer.
 
 Places where accesses meet
 --------------------------
