@@ -266,12 +266,12 @@ The registers occupy 4 KiB at the ``hclk`` side. Transfers are zero wait state, 
      - ``WIDTH``
      - RW
      - 120
-     - bits 6 to 0, stripe width in 8-pixel words, 1 to 120; a write of another value is ignored
+     - bits 6 to 0, stripe width in 8-pixel words, 1 to 120; a write whose whole word holds another value is ignored
    * - 0x008
      - ``HEIGHT``
      - RW
      - 1080
-     - bits 10 to 0, frame height in lines, 16 to 2047; a write of another value is ignored
+     - bits 10 to 0, frame height in lines, 16 to 2047; a write whose whole word holds another value is ignored
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
