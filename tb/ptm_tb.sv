@@ -1233,6 +1233,41 @@ module ptm_tb;
     wait_quiet();
   endtask
 
+  // runs of overlapping windows on every port, stepping both ways and changing
+  // octave and row now and then, so that the halo is hit, missed and left stale
+  task automatic halo_sweeps(int count);
+    ptm_frame frame;
+    int steps [9] = '{-2, -1, 0, 1, 1, 2, 2, 3, 4};
+    frame = current_frame();
+    for (int p = 0; p < PORTS; p++) begin
+      int octave;
+      int row;
+      int col;
+      int last_col;
+      octave = p;
+      row = frame.newest_tile(octave);
+      col = -3;
+      for (int k = 0; k < count; k++) begin
+        last_col = frame.octave_width(octave) / 4 + 1;
+        if (rng.chance(15)) begin
+          octave = rng.below(OCTAVES);
+          row = frame.newest_tile(octave) - rng.below(2);
+          if (row < 0)
+            row = 0;
+          last_col = frame.octave_width(octave) / 4 + 1;
+          col = rng.range(-3, last_col);
+        end else
+          col += steps[rng.below(9)];
+        if (col < -3)
+          col = -3;
+        if (col > last_col)
+          col = last_col - 3;
+        void'(queue_request(p, octave, col, row));
+      end
+    end
+    wait_quiet();
+  endtask
+
   task automatic check_rows_registers(ptm_frame frame);
     for (int o = 0; o < OCTAVES; o++) begin
       logic [31:0] value;
@@ -1420,6 +1455,7 @@ module ptm_tb;
       fail($sformatf("window took %0d cycles, limit 8", window_worst));
     if (first_data_worst == 0)
       fail("no isolated request was measured");
+    halo_sweeps(60);
   endtask
 
   // reset_core: rst_n alone in mid-traffic
@@ -1594,8 +1630,15 @@ module ptm_tb;
         request.frame_low = first;
         request.frame_high = first;
       end
+      if (p == 1) begin
+        request = queue_request(p, 0, 118, 3);
+        request.frame_low = first;
+        request.frame_high = first;
+      end
       request.last = 1;
-      request = queue_request(p, 3, 1, 0);
+
+      // after its last request the port waits for the new frame, and its halo must not serve old pixels
+      request = p == 0 ? queue_request(p, 3, 1, 0) : queue_request(p, 0, 119, 3);
       request.frame_low = first + 1;
       port_mode[p] = PORT_QUEUE;
       cycles(150);
@@ -1674,6 +1717,7 @@ module ptm_tb;
     wait_stream_sent();
     wait_quiet();
     probe_resident(0);
+    halo_sweeps(40);
 
     // right-edge windows of the old stripe, held back by rsp_ready
     ready_mode[0] = READY_NEVER;
@@ -1719,15 +1763,33 @@ module ptm_tb;
   // backpressure: random rsp_ready with long stalls
 
   task automatic test_backpressure();
+    int words;
+    int height;
+    int index;
     configure(32, 64, 32'h1);
     core_release();
     stream_gap = 0;
     stream_gap_max = 2;
-    push_lines(32, 64, 1);
-    push_lines(32, 64, 1);
     for (int p = 0; p < PORTS; p++)
       ready_mode[p] = READY_RANDOM;
     follow(4'b1111, -1, 20);
+
+    // stripes of random size, each configured while the one before is stored
+    words = 32;
+    height = 64;
+    for (int k = 0; k < 3; k++) begin
+      index = frames.size();
+      push_lines(words, height, 1);
+      while (frame_certain < index)
+        @(tick);
+      height = rng.range(16, 64);
+      words = rng.range(1, 3000 / height);
+      if (words > 120)
+        words = 120;
+      ahb_write(REG_WIDTH, words);
+      ahb_write(REG_HEIGHT, height);
+      cycles(2 * CONFIG_SETTLE);
+    end
     wait_stream_sent();
     wait_quiet(40000);
     for (int p = 0; p < PORTS; p++)
