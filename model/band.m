@@ -1,5 +1,3 @@
--- band rule between the tiler and the read ports, one octave and its parent
-
 const
   ROWS: 2;
   TILE_ROWS: 5;
@@ -23,7 +21,6 @@ type
   port_t: 0..PORTS-1;
   octave_t: 0..1;
   half_t: 0..1;
-  slot_t: 0..ROWS-1;
   index_t: 0..ROWS-1;
   tile_t: 0..REQUEST_ROWS-1;
   row_t: -ROWS..ROWS*REQUEST_ROWS;

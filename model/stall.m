@@ -1,5 +1,3 @@
--- stall loop between two generators, the write queue and the arbiter, one rule per clock edge
-
 const
   ROWS: 2;
   BANKS: 4;
