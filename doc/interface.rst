@@ -235,10 +235,12 @@ Frame start
 When a ``tuser`` beat arrives while a frame is open, the beat is held in the block (``s_axis_tready`` falls) until all of the following hold:
 
 1. every word of the previous frame has been stored;
-2. for every port N with ``PORT_HOLD[N]`` set, a request with ``rdN_req_last`` high has been admitted since the previous frame start, and its rows have all been read from the banks;
+2. for every port N with ``PORT_HOLD[N]`` set, a request with ``rdN_req_last`` high has been admitted or answered with the error response since the previous frame start, and its rows have all been read from the banks;
 3. every admitted window of every port has been read from the banks.
 
 While the beat is held, a port with ``PORT_HOLD[N]`` set is still admitted up to and including its request marked last, and no other request is admitted. Once the conditions hold, the newest configuration received from the registers is applied, the row counts of every octave restart at zero, no tile row is retired, and the beat is taken as the first of the new frame. After a request marked last has been admitted on a port with ``PORT_HOLD[N]`` set, that port admits no further request until the next frame start. With ``PORT_HOLD[N]`` clear, ``rdN_req_last`` has no effect.
+
+A request that a held port sends after its last one waits in the request register unchecked until the next frame start, and is then checked against the new frame, so that it can't get the old frame's error response. While a frame start waits, the error response is not held back. If the previous frame was cut short by an early ``tuser`` beat, a waiting request on a held port can need rows that will never be written. Once every word of the previous frame has been stored, such a request is answered with the error response, so that the frame start can proceed.
 
 The first ``tuser`` beat after a reset of the core does not wait, because no frame is open. A frame start that applies a clear ``ENABLE`` opens no frame either. Its beats are dropped without being counted into lines, so the next ``tuser`` beat is a frame start wherever it falls, and it waits only until every admitted window has been read from the banks. Every ``tuser`` beat at a line start is a frame start, whether or not the applied ``ENABLE`` is set, so a configuration that sets ``ENABLE`` takes effect at the next ``tuser`` beat and that frame is stored. The stripe width and height used to zero pixels in a response are those applied when the window was admitted, so every row of a window uses one stripe's configuration.
 
