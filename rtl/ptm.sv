@@ -154,6 +154,7 @@ module ptm
   logic [PORTS-1:0]                     port_hold;
   logic                                 frame_restart;
   logic                                 admit_hold;
+  logic                                 start_drained;
   logic [PORTS-1:0]                     window_active;
   logic [PORTS-1:0]                     last_admitted;
   logic [PORTS-1:0]                     port_granted;
@@ -272,6 +273,7 @@ module ptm
     .frame_start_request (frame_start_request),
     .frame_restart       (frame_restart),
     .admit_hold          (admit_hold),
+    .start_drained       (start_drained),
     .drained             (drained),
     .window_active       (window_active),
     .last_admitted       (last_admitted),
@@ -309,6 +311,7 @@ module ptm
       .cfg_height        (cfg_height),
       .port_hold         (port_hold[p]),
       .admit_hold        (admit_hold),
+      .start_drained     (start_drained),
       .frame_restart     (frame_restart),
       .rows_written      (rows_written),
       .tile_retired      (tile_retired),

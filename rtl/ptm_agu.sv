@@ -16,6 +16,7 @@ module ptm_agu
   input  logic [HEIGHT_BITS-1:0]                 cfg_height,
   input  logic                                   port_hold,
   input  logic                                   admit_hold,
+  input  logic                                   start_drained,
   input  logic                                   frame_restart,
 
   input  logic [OCTAVES-1:0][ROW_COUNT_BITS-1:0] rows_written,
@@ -377,7 +378,11 @@ module ptm_agu
   logic                      parent_written;
   logic                      window_retired;
   logic                      parent_retired;
-  logic                      permit;
+  logic                      written;
+  logic                      retired;
+  logic                      unwritten;
+  logic                      data_permit;
+  logic                      error_permit;
   logic                      can_admit;
   logic                      error;
   logic                      last_admitted_q;
@@ -414,10 +419,21 @@ module ptm_agu
   logic          at_boundary;
 
   assign next_slot = slot_valid[cur] ? ~cur : cur;
-  assign permit = port_hold ? ~last_admitted_q : ~admit_hold;
-  assign can_admit = request_full & core_ready & permit & ~frame_restart & ~restart_q & ~slot_valid[next_slot];
-  assign error = window_retired | parent_retired;
-  assign admit = can_admit & (error | (window_written & parent_written));
+  assign written = window_written & parent_written;
+  assign retired = window_retired | parent_retired;
+
+  // Once a waiting frame start has every word of the open frame stored, rows still unwritten
+  // belong to a cut frame and never come, so a hold port gets the error response for them
+  // instead of blocking the start.
+  assign unwritten = port_hold & start_drained & ~written;
+  assign error = retired | unwritten;
+
+  // after its last request a hold port waits unchecked, and the error response reads no bank, so a
+  // waiting frame start holds back only data windows
+  assign data_permit = port_hold ? ~last_admitted_q : ~admit_hold;
+  assign error_permit = ~(port_hold & last_admitted_q);
+  assign can_admit = request_full & core_ready & ~frame_restart & ~restart_q & ~slot_valid[next_slot];
+  assign admit = can_admit & ((error & error_permit) | (written & data_permit));
 
   assign issued = request & grant;
   assign move = issued | ~slot_valid[cur];

@@ -31,6 +31,7 @@ module ptm_ctrl (
   input  logic                                frame_start_request,
   output logic                                frame_restart,
   output logic                                admit_hold,
+  output logic                                start_drained,
   input  logic                                drained,
   input  logic [ptm_pkg::PORTS-1:0]           window_active,
   input  logic [ptm_pkg::PORTS-1:0]           last_admitted,
@@ -180,6 +181,7 @@ module ptm_ctrl (
       started <= 1'b0;
       frame_restart <= 1'b0;
       admit_hold <= 1'b0;
+      start_drained <= 1'b0;
       frame_open <= 1'b0;
       frame_complete <= 1'b0;
       frame_count <= '0;
@@ -192,6 +194,7 @@ module ptm_ctrl (
       end
       frame_restart <= start_frame;
       admit_hold <= frame_start_request & ~start_frame & ~frame_restart;
+      start_drained <= frame_open & frame_start_request & drained & ~start_frame & ~frame_restart;
       if (start_frame) begin
         frame_open <= received_enable;
         frame_complete <= 1'b0;
