@@ -31,7 +31,7 @@ export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY FLOW_SDC NETLIST SYNTH_D
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGE := flow/stage.sh
 COMMON := flow/common.tcl
-TIMING := $(COMMON) $(FLOW_SDC)
+TIMING := $(COMMON) $(FLOW_SDC) constraints/ptm_common.sdc
 
 .PHONY: all synth floorplan pdn scan global_place scan_chains place ci-flow flow-rules \
   check-floorplan check-floorplan-selftest model clean FORCE

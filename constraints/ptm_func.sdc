@@ -5,4 +5,4 @@ set_case_analysis 0 [get_ports test_mode]
 # the chains are idle in functional operation, so their inputs are held too
 set_case_analysis 0 [get_ports scan_in*]
 
-source constraints/ptm_flow.sdc
+source constraints/ptm_common.sdc
