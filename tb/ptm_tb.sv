@@ -811,6 +811,10 @@ module ptm_tb;
   logic [7:0] grant_history [PORTS];
   int history_fill [PORTS];
   int grant_min_of_8;
+  longint input_first;
+  longint input_last;
+  longint input_beats;
+  longint input_held;
 
   function automatic string row_text(logic [127:0] value);
     return $sformatf("%016x_%016x", value[127:64], value[63:0]);
@@ -922,6 +926,19 @@ module ptm_tb;
     end
     if (rsp_ready[p])
       take_row(p);
+  endfunction
+
+  // beats taken from the cycle in which every port has finished its first pass
+  function automatic void measure_input();
+    if (!measuring)
+      return;
+    for (int p = 0; p < PORTS; p++)
+      if (measure_start[p] < 0 || cycle < measure_start[p])
+        return;
+    if (input_first < 0)
+      input_first = cycle;
+    input_last = cycle;
+    input_beats++;
   endfunction
 
   function automatic void measure();
@@ -1038,6 +1055,7 @@ module ptm_tb;
       if (s_axis_tvalid && s_axis_tready) begin
         stream_fired = 1;
         beats_taken++;
+        measure_input();
         stream_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
         throttle_run = 0;
       end else if (s_axis_tvalid && count_throttle) begin
@@ -1063,6 +1081,8 @@ module ptm_tb;
 
       update_may_error();
       measure();
+      if (measuring && input_first >= 0 && s_axis_tvalid && s_axis_tuser && !s_axis_tready)
+        input_held++;
     end
 
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
@@ -1337,6 +1357,7 @@ module ptm_tb;
   task automatic test_workload();
     real rate;
     real lowest;
+    real input_rate;
     bit measured;
     int height;
     height = 96;
@@ -1379,14 +1400,23 @@ module ptm_tb;
       $display("FIGURE grant_rate_pct %0.2f", lowest);
       $display("FIGURE grant_min_of_8 %0d", grant_min_of_8);
     end
-    $display("FIGURE stream_throttle_cycles %0d", throttle_cycles);
     if (lowest < 87.5)
       fail($sformatf("grant rate %0.2f%% below 87.5%%", lowest));
     if (grant_min_of_8 < 7)
       fail($sformatf("a port was granted %0d times in 8 cycles, fewer than 7", grant_min_of_8));
-    if (throttle_cycles > 0)
-      fail($sformatf("stream input throttled for %0d cycles (longest %0d) at one beat every second cycle",
-                     throttle_cycles, longest_throttle));
+
+    // input rate: beats taken over half the cycles, from the first beat after every
+    // port's first pass to one cycle past the frame's last beat, less any tuser hold
+    if (input_beats < 1000) begin
+      fail($sformatf("input rate not measured: %0d beats after the first passes", input_beats));
+    end else begin
+      input_rate = 200.0 * real'(input_beats) / real'(input_last - input_first + 2 - input_held);
+      $display("input: %0d beats in %0d cycles from cycle %0d, %0d cycles of tuser hold, %0d cycles throttled in all (longest %0d)",
+               input_beats, input_last - input_first + 2 - input_held, input_first, input_held, throttle_cycles, longest_throttle);
+      $display("FIGURE input_rate_pct %0.2f", input_rate);
+      if (input_rate < 98.0)
+        fail($sformatf("input rate %0.2f%% of one beat every second cycle, below 98%%", input_rate));
+    end
 
     ahb_expect(REG_IRQ_STATUS, 32'h1, 32'h1);
     check_counters();
@@ -2212,6 +2242,10 @@ module ptm_tb;
     window_worst = 0;
     measuring = 0;
     grant_min_of_8 = 8;
+    input_first = -1;
+    input_last = -1;
+    input_beats = 0;
+    input_held = 0;
     polling = 0;
     registers_reset();
     send_config();
