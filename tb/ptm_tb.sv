@@ -215,13 +215,13 @@ module ptm_tb;
         send_config();
       end
       REG_WIDTH: begin
-        if (data[6:0] >= 1 && data[6:0] <= 120)
-          reg_width = {25'd0, data[6:0]};
+        if (data >= 1 && data <= 120)
+          reg_width = data;
         send_config();
       end
       REG_HEIGHT: begin
-        if (data[10:0] >= 16)
-          reg_height = {21'd0, data[10:0]};
+        if (data >= 16 && data <= 2047)
+          reg_height = data;
         send_config();
       end
       REG_IRQ_ENABLE: begin
@@ -747,6 +747,10 @@ module ptm_tb;
     if (frame_certain > low)
       low = frame_certain;
     request.error_low = low;
+    if (port_floor[p] > request.error_low)
+      request.error_low = port_floor[p];
+    if (request.error_frame_low >= 0)
+      request.error_low = request.error_frame_low;
     if (frame_open && frame_current > low)
       if (cycle >= frames[frame_current].start_cycle + 4 && !frames[frame_current - 1].port_hold[p])
         low = frame_current;
@@ -838,7 +842,10 @@ module ptm_tb;
       window_stalled[p] = 0;
       if (request.error) begin
         irq_event(IRQ_READ_ERROR);
-        if (!request.may_error && !request.must_error)
+        if (request.no_error)
+          fail($sformatf("port %0d %s taken at cycle %0d: error response, expected rows of frame %0d",
+                         p, request.name(), request.handshake, request.low));
+        else if (!request.may_error && !request.must_error)
           fail($sformatf("port %0d %s taken at cycle %0d: error response, but no tile row it reads can have retired (frames %0d to %0d, %0d lines into frame %0d)",
                          p, request.name(), request.handshake, request_error_low(request), request_high(request),
                          frames[frames.size() - 1].lines, frames.size() - 1));
@@ -924,6 +931,7 @@ module ptm_tb;
       fail($sformatf("port %0d: response row without a request", p));
       return;
     end
+    outstanding[p][0].presented = 1;
     if (rsp_ready[p])
       take_row(p);
   endfunction
@@ -1183,6 +1191,24 @@ module ptm_tb;
     end
   endtask
 
+  // the block holds a tuser beat that it has taken until the frame start, so the
+  // start is known to have taken place once four beats of the frame are taken
+  function automatic bit frame_begun(int index);
+    return frames.size() > index && (frames[index].beats >= 4 || frames[index].complete());
+  endfunction
+
+  task automatic wait_frame_start(int index, longint limit, string message);
+    longint start;
+    start = cycle;
+    while (!frame_begun(index)) begin
+      @(tick);
+      if (cycle - start > limit) begin
+        fail(message);
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_request(ptm_request request, longint limit = 20000);
     longint start;
     start = cycle;
@@ -1426,7 +1452,7 @@ module ptm_tb;
       if (grants != good_rows[p])
         fail($sformatf("GRANT_%0d reads %0d after the sweep, expected %0d rows", p, grants, good_rows[p]));
     end
-    check_status(32'h0D, 32'h1D);
+    check_status(32'h0F, 32'h1F);
   endtask
 
   // latency: isolated requests with the writer idle
@@ -1531,7 +1557,7 @@ module ptm_tb;
       fail("the frame after the core reset was not taken at the new width");
     cycles(EVENT_DELAY);
     check_counters();
-    check_status(32'h0D, 32'h1D);
+    check_status(32'h0F, 32'h1F);
   endtask
 
   // reset_ahb: hresetn alone in mid-traffic
@@ -1616,8 +1642,10 @@ module ptm_tb;
 
   task automatic test_frames();
     int first;
+    int next;
     ptm_request request;
     ptm_request early;
+    ptm_request held [$];
     int cols0 [$] = '{0, 60, 118, 119, 238, 239, 240};
     int cols1 [$] = '{-2, 1, 59, 119, 120};
     configure(120, 32, 32'h31);
@@ -1699,6 +1727,73 @@ module ptm_tb;
       fail("frame widths are not 960, 80 and 200 pixels");
     cycles(EVENT_DELAY);
     check_counters();
+    check_status(32'h0F, 32'h1F);
+
+    // a waiting frame start answers errors at once, and a held port's last request
+    // counts when it gets the error response
+    ahb_write(REG_CTRL, 32'h11);
+    ahb_write(REG_WIDTH, 16);
+    cycles(2 * CONFIG_SETTLE);
+    next = frames.size();
+    push_lines(16, 32, 1);
+    cycles(200);
+    if (frame_begun(next))
+      fail("the frame start did not wait for the last requests of rd0 and rd1");
+    request = queue_request(2, 0, 5, 0);
+    request.must_error = 1;
+    wait_request(request, 300);
+    request = queue_request(1, 0, 7, 1);
+    request.must_error = 1;
+    wait_request(request, 300);
+    request = queue_request(1, 0, 9, 3, 1);
+    request.frame_low = next - 1;
+    request.frame_high = next - 1;
+    wait_request(request, 300);
+    cycles(100);
+    if (frame_begun(next))
+      fail("the frame start did not wait for the last request of rd0");
+    request = queue_request(0, 0, 3, 0, 1);
+    request.must_error = 1;
+    wait_request(request, 300);
+    wait_frame_start(next, 500, "the frame start still waits after the last request of rd0 got the error response");
+    wait_stream_sent();
+    cycles(100);
+
+    // windows that rsp_ready keeps in the banks hold the next frame start, and a
+    // request sent after the last one gets the new frame's rows
+    ready_mode[0] = READY_NEVER;
+    ready_mode[2] = READY_NEVER;
+    held.push_back(queue_request(0, 0, 5, 2));
+    held.push_back(queue_request(0, 0, 9, 2, 1));
+    held.push_back(queue_request(2, 0, 11, 2));
+    held.push_back(queue_request(2, 1, 3, 1));
+    foreach (held[n]) begin
+      held[n].frame_low = next;
+      held[n].frame_high = next;
+    end
+    request = queue_request(0, 0, 5, 0);
+    request.frame_low = next + 1;
+    request.frame_high = next + 1;
+    request.no_error = 1;
+    cycles(100);
+    push_lines(16, 32, 1);
+    cycles(300);
+    if (frame_begun(next + 1))
+      fail("the frame start did not wait for the windows held on rd0 and rd2");
+    ready_mode[0] = READY_ALWAYS;
+    wait_request(held[1], 300);
+    cycles(300);
+    if (frame_begun(next + 1))
+      fail("the frame start did not wait for the windows held on rd2");
+    ready_mode[2] = READY_ALWAYS;
+    wait_frame_start(next + 1, 500, "the frame start still waits after every held window was read");
+    wait_request(request, 2000);
+    wait_stream_sent();
+    wait_quiet();
+    probe_resident(0);
+    cycles(EVENT_DELAY);
+    check_counters();
+    check_status(32'h0F, 32'h1F);
   endtask
 
   // tall: a 1080-line stripe to the last tile row of every octave
@@ -1790,16 +1885,47 @@ module ptm_tb;
     check_counters();
   endtask
 
+  task automatic read_stalls(output longint sum);
+    logic [31:0] value;
+    sum = 0;
+    for (int p = 0; p < 2; p++) begin
+      ahb_read(REG_STALL + 12'(4 * p), value);
+      sum += value;
+    end
+  endtask
+
   // backpressure: random rsp_ready with long stalls
 
   task automatic test_backpressure();
     int words;
     int height;
     int index;
+    longint stalls [2];
     configure(32, 64, 32'h1);
     core_release();
     stream_gap = 0;
     stream_gap_max = 2;
+
+    // two ports on one phase, both lanes straddling a pair in different words: one
+    // of them loses the first row of every pair of windows and must hold both lanes
+    index = frames.size();
+    push_lines(32, 64, 1);
+    wait_stream_sent();
+    cycles(EVENT_DELAY);
+    read_stalls(stalls[0]);
+    for (int n = 0; n < 12; n++) begin
+      int octave;
+      octave = n % 2;
+      void'(queue_request(0, octave, 2 * n + 1, frames[index].newest_tile(octave)));
+      void'(queue_request(1, octave, 2 * n + 5, frames[index].newest_tile(octave)));
+      wait_quiet();
+    end
+    cycles(EVENT_DELAY);
+    read_stalls(stalls[1]);
+    if (stalls[1] - stalls[0] < 12)
+      fail($sformatf("STALL_0 and STALL_1 rose by %0d over 12 pairs of windows that meet on every bank",
+                     stalls[1] - stalls[0]));
+
     for (int p = 0; p < PORTS; p++)
       ready_mode[p] = READY_RANDOM;
     follow(4'b1111, -1, 20);
@@ -1935,9 +2061,16 @@ module ptm_tb;
     if (ahb_read_log.size() != 3 || ahb_read_log[0] != 33 || ahb_read_log[1] != 100 || ahb_read_log[2] != 8)
       fail("back-to-back reads after writes did not return the written values");
 
-    // the core takes its configuration when released
+    // the core takes its configuration when released, and writes whose field is legal
+    // but whose whole word is not leave it as it was
     ahb_write(REG_HEIGHT, 32);
     ahb_write(REG_CTRL, 32'h1);
+    ahb_write(REG_WIDTH, 32'h190);
+    ahb_write(REG_WIDTH, 32'h80000010);
+    ahb_write(REG_HEIGHT, 32'h818);
+    ahb_write(REG_HEIGHT, 32'h00010018);
+    ahb_expect(REG_WIDTH, 8, 32'hFFFFFFFF);
+    ahb_expect(REG_HEIGHT, 32, 32'hFFFFFFFF);
     cycles(CONFIG_SETTLE);
     check_status(32'h10, 32'h10);
     core_release();
@@ -1966,7 +2099,7 @@ module ptm_tb;
     push_lines(8, 12, 0);
     wait_stream_sent();
     cycles(EVENT_DELAY);
-    check_status(32'h0D, 32'h1D);
+    check_status(32'h0F, 32'h1F);
     ahb_expect(REG_IRQ_STATUS, 32'h1, 32'hFFFFFFFF);
     if (irq)
       fail("irq high with IRQ_ENABLE clear");
@@ -2047,8 +2180,10 @@ module ptm_tb;
   // lag: readers behind the writer
 
   task automatic test_lag();
+    longint start;
     ptm_request request;
     ptm_request waiting [$];
+    ptm_request held [$];
     configure(16, 128, 32'h1);
     ahb_write(REG_IRQ_ENABLE, 32'h8);
     core_release();
@@ -2096,7 +2231,25 @@ module ptm_tb;
     if (!irq)
       fail("irq low with READ_ERROR set and enabled");
 
+    // windows on tile row 11 that rsp_ready keeps in the banks stop the writer before
+    // tile row 13, and their rows are still tile row 11's when they are read
+    ready_mode[0] = READY_NEVER;
+    held.push_back(queue_request(0, 0, 3, 11));
+    held.push_back(queue_request(0, 0, 9, 11));
+    cycles(100);
+    count_throttle = 1;
+    longest_throttle = 0;
     push_lines(16, 28, 0);
+    start = cycle;
+    while (longest_throttle < 200 && cycle - start < 4000)
+      @(tick);
+    count_throttle = 0;
+    if (longest_throttle < 200)
+      fail($sformatf("s_axis_tready did not fall while rd0 held two windows on tile row 11 (%0d lines taken)",
+                     current_lines()));
+    ready_mode[0] = READY_ALWAYS;
+    foreach (held[n])
+      wait_request(held[n], 500);
     follow(4'b0011, 0, 50);
     wait_stream_sent();
     wait_quiet();
@@ -2111,6 +2264,8 @@ module ptm_tb;
 
   task automatic test_framing();
     int first;
+    int cut;
+    int next;
     ptm_request request;
     configure(8, 24, 32'h1);
     ahb_write(REG_IRQ_ENABLE, 32'hF);
@@ -2173,7 +2328,77 @@ module ptm_tb;
     if (frames.size() != first + 4 || frames[first + 1].complete() || !frames[first + 3].complete())
       fail("bench: frames not modelled as cut and complete");
     check_counters();
-    check_status(32'h0D, 32'h1D);
+    check_status(32'h0F, 32'h1F);
+
+    // a held port waiting on a frame cut after its first line gets the error response
+    // once the cut frame is stored, and its last request then lets the next frame start
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    ahb_write(REG_CTRL, 32'h11);
+    cycles(2 * CONFIG_SETTLE);
+    cut = frames.size();
+    push_lines(8, 1, 1);
+    while (!frame_begun(cut))
+      @(tick);
+    request = queue_request(0, 0, 1, 0);
+    request.must_error = 1;
+    while (request.handshake < 0)
+      @(tick);
+    cycles(100);
+    if (request.presented)
+      fail("a request for rows not yet written was answered before its frame was cut");
+    push_lines(8, 24, 1);
+    wait_request(request, 1000);
+    cycles(100);
+    if (frame_begun(cut + 1))
+      fail("the frame start after a cut frame did not wait for the last request of rd0");
+    request = queue_request(0, 3, 0, 1, 1);
+    request.frame_low = cut;
+    request.frame_high = cut;
+    wait_frame_start(cut + 1, 1000, "the frame start after a cut frame still waits after the last request of rd0");
+    wait_stream_sent();
+    follow(4'b1110, -1, 20);
+    request = queue_request(0, 0, 2, 2, 1);
+    request.frame_low = cut + 1;
+    request.frame_high = cut + 1;
+    wait_quiet();
+    cycles(EVENT_DELAY);
+    ahb_expect(REG_IRQ_STATUS, 32'hB, 32'hF);
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+
+    // beats while ENABLE is clear are dropped without a flag and open no frame, so the
+    // next tuser beat starts a frame wherever it falls and waits for no last request
+    ahb_write(REG_CTRL, 32'h10);
+    cycles(2 * CONFIG_SETTLE);
+    next = frames.size();
+    push_lines(8, 3, 1);
+    stream_queue[5].last = 1;
+    stream_queue[7].last = 0;
+    stream_queue[11].user = 1;
+    push_beat(rng.word(), 0, 0);
+    wait_stream_sent();
+    request = queue_request(1, 0, 3, 1);
+    request.frame_low = next;
+    request.frame_high = next;
+    request.error_frame_low = next;
+    cycles(EVENT_DELAY);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, 32'hF);
+    check_status(32'h01, 32'h1B);
+    ahb_write(REG_CTRL, 32'h11);
+    cycles(2 * CONFIG_SETTLE);
+    for (int k = 0; k < 3; k++)
+      push_beat(rng.word(), 0, k == 2);
+    push_lines(8, 24, 1);
+    wait_frame_start(next, 500, "a tuser beat after a frame start with ENABLE clear was held");
+    follow(4'b1100, -1, 20);
+    wait_stream_sent();
+    wait_quiet();
+    if (!request.done)
+      fail("a request sent while ENABLE was clear was not answered in the next frame");
+    cycles(EVENT_DELAY);
+    if (frames.size() != next + 1 || !frames[next].complete())
+      fail("bench: the frame after ENABLE was set again is not modelled as complete");
+    check_counters();
+    check_status(32'h0F, 32'h1F);
   endtask
 
   // top
