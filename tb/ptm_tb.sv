@@ -5,6 +5,7 @@ module ptm_tb;
 
   localparam longint EVENT_DELAY = 300;
   localparam longint CONFIG_SETTLE = 60;
+  localparam longint SNAPSHOT_AGE = 100;
   localparam int MAX_FAILURES = 40;
 
   real clk_period;
@@ -154,6 +155,9 @@ module ptm_tb;
   logic [31:0] sent_width;
   logic [31:0] sent_height;
   longint sent_cycle;
+  longint config_write_cycle;
+  bit applied_enable;
+  bit frame_started;
 
   longint irq_possible [4];
   longint irq_certain [4];
@@ -172,6 +176,9 @@ module ptm_tb;
     sent_width = reg_width;
     sent_height = reg_height;
     sent_cycle = cycle;
+    config_write_cycle = cycle;
+    if (!frame_started)
+      applied_enable = sent_ctrl[0];
   endfunction
 
   // an event sets its bit some time after the bench sees it, so the bit may be
@@ -238,9 +245,101 @@ module ptm_tb;
     endcase
   endfunction
 
+  // status snapshot model
+
+  ptm_history frame_count_history;
+  ptm_history frame_open_history;
+  ptm_history complete_history;
+  ptm_history enabled_history;
+  ptm_history rows_history [OCTAVES];
+  ptm_history grant_low_history [PORTS];
+  ptm_history grant_high_history [PORTS];
+  longint core_up_cycle;
+  longint hreset_cycle;
+  longint counter_read [2][PORTS];
+  longint counter_read_cycle [2][PORTS];
+
+  function automatic void status_init();
+    frame_count_history = new(0);
+    frame_open_history = new(0);
+    complete_history = new(0);
+    enabled_history = new(0);
+    for (int o = 0; o < OCTAVES; o++)
+      rows_history[o] = new(0);
+    for (int p = 0; p < PORTS; p++) begin
+      grant_low_history[p] = new(0);
+      grant_high_history[p] = new(0);
+      counter_read_cycle[0][p] = -1;
+      counter_read_cycle[1][p] = -1;
+    end
+    core_up_cycle = -1;
+    hreset_cycle = 0;
+  endfunction
+
+  // a flag is left open (2) while a taken tuser beat may still wait for its frame
+  // start, and FRAME_COMPLETE also while a frame start with ENABLE clear has left no
+  // frame open
+  function automatic void status_update();
+    ptm_frame frame;
+    bit waiting;
+    frame = current_frame();
+    waiting = frame != null && !frame_begun(frame.index);
+    frame_count_history.set(cycle, frames_done % 65536);
+    frame_open_history.set(cycle, waiting ? 2 : frame_open);
+    if (frame != null)
+      complete_history.set(cycle, waiting ? 2 : frame.complete());
+    else
+      complete_history.set(cycle, frame_started ? 2 : 0);
+    enabled_history.set(cycle, waiting ? 2 : applied_enable);
+    for (int o = 0; o < OCTAVES; o++)
+      if (frame == null)
+        rows_history[o].set(cycle, frame_started ? 4095 : 0);
+      else
+        rows_history[o].set(cycle, frame.complete() || waiting ? 4095 : frame.rows_done(o));
+    for (int p = 0; p < PORTS; p++) begin
+      grant_low_history[p].set(cycle, bank_rows[p]);
+      grant_high_history[p].set(cycle, good_rows[p] + 8 * outstanding[p].size());
+    end
+  endfunction
+
+  // the register side shows reset values, or a snapshot from before a core reset,
+  // until the first snapshot after either reset has arrived
+  function automatic bit status_settled();
+    return rst_n && core_up_cycle >= 0 && cycle - core_up_cycle > EVENT_DELAY
+        && cycle - hreset_cycle > EVENT_DELAY;
+  endfunction
+
+  function automatic void check_counter_read(int kind, int p, logic [31:0] value, string name);
+    if (counter_read_cycle[kind][p] > core_up_cycle && counter_read_cycle[kind][p] > hreset_cycle
+        && longint'(value) < counter_read[kind][p])
+      fail($sformatf("%s read %0d after %0d", name, value, counter_read[kind][p]));
+    counter_read[kind][p] = value;
+    counter_read_cycle[kind][p] = cycle;
+    if (longint'(value) > cycle - core_up_cycle)
+      fail($sformatf("%s read %0d, more than the %0d cycles since the core reset", name, value, cycle - core_up_cycle));
+  endfunction
+
+  function automatic void check_status_read(logic [31:0] value);
+    longint since;
+    since = cycle - EVENT_DELAY;
+    if (!value[0])
+      fail($sformatf("STATUS read 0x%02x: CONFIG_VALID clear while the core holds a configuration", value));
+    if (!frame_open_history.held(since, value[1]) && !frame_open_history.held(since, 2))
+      fail($sformatf("STATUS read 0x%02x: FRAME_OPEN %0d, the bench saw %0d", value, value[1], frame_open));
+    if (!complete_history.held(since, value[2]) && !complete_history.held(since, 2))
+      fail($sformatf("STATUS read 0x%02x: FRAME_COMPLETE %0d does not match the current frame", value, value[2]));
+    if (!enabled_history.held(since, value[3]) && !enabled_history.held(since, 2))
+      fail($sformatf("STATUS read 0x%02x: ENABLED %0d, the applied CTRL.ENABLE is %0d", value, value[3], applied_enable));
+    if (value[4] && cycle - config_write_cycle > CONFIG_SETTLE)
+      fail($sformatf("STATUS read 0x%02x: CONFIG_BUSY set %0d cycles after the last configuration write",
+                     value, cycle - config_write_cycle));
+  endfunction
+
   function automatic void check_read(logic [11:0] address, logic [31:0] value);
     logic [11:0] word;
+    bit settled;
     word = {address[11:2], 2'b00};
+    settled = status_settled();
     case (word)
       REG_CTRL:
         if (value != reg_ctrl)
@@ -257,6 +356,10 @@ module ptm_tb;
       REG_IRQ_STATUS: begin
         if (value[31:4] != 0)
           fail($sformatf("IRQ_STATUS read 0x%08x with reserved bits set", value));
+        if (irq != ((value & reg_irq_enable) != 0)) begin
+          irq_pending = 1;
+          irq_pending_status = value;
+        end
         for (int b = 0; b < 4; b++) begin
           if (value[b] && !irq_may_be_set(b))
             fail($sformatf("IRQ_STATUS bit %0d set without its event (read 0x%08x)", b, value));
@@ -265,17 +368,44 @@ module ptm_tb;
                            b, cycle - irq_last_event[b], value));
         end
       end
-      REG_STATUS:
+      REG_STATUS: begin
         if (value[31:5] != 0)
           fail($sformatf("STATUS read 0x%08x with reserved bits set", value));
-      REG_FRAME_COUNT:
+        if (settled)
+          check_status_read(value);
+      end
+      REG_FRAME_COUNT: begin
         if (value[31:16] != 0)
           fail($sformatf("FRAME_COUNT read 0x%08x with reserved bits set", value));
-      REG_ROWS, REG_ROWS + 12'd4, REG_ROWS + 12'd8, REG_ROWS + 12'd12:
+        if (settled && (value < frame_count_history.low(cycle - EVENT_DELAY)
+                        || value > frame_count_history.high(cycle - EVENT_DELAY)))
+          fail($sformatf("FRAME_COUNT read %0d, the bench counted %0d frames", value, frames_done));
+      end
+      REG_ROWS, REG_ROWS + 12'd4, REG_ROWS + 12'd8, REG_ROWS + 12'd12: begin
+        int o;
+        o = (word - REG_ROWS) / 4;
         if (value[31:12] != 0)
-          fail($sformatf("ROWS_O%0d read 0x%08x with reserved bits set", (word - REG_ROWS) / 4, value));
-      REG_GRANT, REG_GRANT + 12'd4, REG_GRANT + 12'd8, REG_GRANT + 12'd12,
-      REG_STALL, REG_STALL + 12'd4, REG_STALL + 12'd8, REG_STALL + 12'd12: ;
+          fail($sformatf("ROWS_O%0d read 0x%08x with reserved bits set", o, value));
+        if (settled && value > rows_history[o].high(cycle - EVENT_DELAY))
+          fail($sformatf("ROWS_O%0d read %0d, more rows than the input has sent", o, value));
+      end
+      REG_GRANT, REG_GRANT + 12'd4, REG_GRANT + 12'd8, REG_GRANT + 12'd12:
+        if (settled) begin
+          int p;
+          p = (word - REG_GRANT) / 4;
+          check_counter_read(0, p, value, $sformatf("GRANT_%0d", p));
+          if (value < grant_low_history[p].low(cycle - SNAPSHOT_AGE))
+            fail($sformatf("GRANT_%0d read %0d, fewer than the %0d rows taken from the port", p, value,
+                           grant_low_history[p].low(cycle - SNAPSHOT_AGE)));
+          if (value > grant_high_history[p].high(cycle - EVENT_DELAY))
+            fail($sformatf("GRANT_%0d read %0d, more than the rows of every request taken", p, value));
+        end
+      REG_STALL, REG_STALL + 12'd4, REG_STALL + 12'd8, REG_STALL + 12'd12:
+        if (settled) begin
+          int p;
+          p = (word - REG_STALL) / 4;
+          check_counter_read(1, p, value, $sformatf("STALL_%0d", p));
+        end
       default:
         if (value != 0)
           fail($sformatf("unmapped address 0x%03x read 0x%08x", address, value));
@@ -294,9 +424,20 @@ module ptm_tb;
   logic [31:0] ahb_read_log [$];
   int irq_high_edges;
 
+  // irq is a register of IRQ_STATUS and IRQ_ENABLE, so it shows what a read of them
+  // returns in the read's data phase or at the edge after
+  bit irq_pending;
+  logic [31:0] irq_pending_status;
+
   always @(posedge hclk) begin
     bit in_reset;
     in_reset = !hresetn;
+    if (in_reset)
+      hreset_cycle = cycle;
+
+    if (irq_pending && !in_reset && irq != ((irq_pending_status & reg_irq_enable) != 0))
+      fail($sformatf("irq %0d with IRQ_STATUS read 0x%0x and IRQ_ENABLE 0x%0x", irq, irq_pending_status, reg_irq_enable));
+    irq_pending = 0;
 
     if (ahb_judge) begin
       if (hreadyout !== 1'b1)
@@ -467,6 +608,8 @@ module ptm_tb;
     ptm_frame frame;
     if (cycle - sent_cycle < CONFIG_SETTLE)
       fail("bench: a configuration was written too close to a frame start");
+    frame_started = 1;
+    applied_enable = sent_ctrl[0];
     if (!sent_ctrl[0]) begin
       frame_open = 0;
       return 0;
@@ -605,6 +748,7 @@ module ptm_tb;
 
   longint rows_taken [PORTS];
   longint good_rows [PORTS];
+  longint bank_rows [PORTS];
   longint error_rows [PORTS];
   longint windows_done [PORTS];
   longint requests_taken [PORTS];
@@ -824,6 +968,23 @@ module ptm_tb;
     return $sformatf("%016x_%016x", value[127:64], value[63:0]);
   endfunction
 
+  // a row whose window or parent lies wholly inside the stripe is sure to be read
+  // from the banks, even when the halo holds part of it
+  function automatic bit row_needs_bank(ptm_frame frame, ptm_request request, int i);
+    int x;
+    int y;
+    x = 4 * request.col;
+    y = 8 * request.row + i;
+    if (x >= 0 && x + 7 < frame.octave_width(request.octave) && y < frame.octave_height(request.octave))
+      return 1;
+    if (request.octave == OCTAVES - 1)
+      return 0;
+    x = 2 * request.col - 4;
+    y = 4 * request.row - 4 + i;
+    return x >= 0 && x + 7 < frame.octave_width(request.octave + 1) && y >= 0
+        && y < frame.octave_height(request.octave + 1);
+  endfunction
+
   function automatic void take_row(int p);
     ptm_request request;
     int i;
@@ -892,8 +1053,15 @@ module ptm_tb;
     rows_taken[p]++;
     if (request.error)
       error_rows[p]++;
-    else
+    else begin
       good_rows[p]++;
+      for (int f = 0; f < 64; f++)
+        if (request.candidates[f]) begin
+          if (row_needs_bank(frames[f], request, i))
+            bank_rows[p]++;
+          break;
+        end
+    end
 
     if (request.rows == 8) begin
       request.last_cycle = cycle;
@@ -974,9 +1142,33 @@ module ptm_tb;
   int core_release_edges;
   bit tready_back;
   bit [3:0] req_ready_back;
+  bit [3:0] ready_seen;
+
+  // the request register is known to be empty once the newest request taken has
+  // shown a response row, so rdN_req_ready must then be high
+  function automatic void check_request_ready();
+    if (!rst_n || core_reset_edges != 0)
+      return;
+    for (int p = 0; p < PORTS; p++) begin
+      ptm_request newest;
+      if (req_ready[p])
+        ready_seen[p] = 1;
+      if (!ready_seen[p])
+        continue;
+      if (outstanding[p].size() > 0) begin
+        newest = outstanding[p][outstanding[p].size() - 1];
+        if (newest.rows == 0 && !newest.presented)
+          continue;
+      end
+      if (!req_ready[p])
+        fail($sformatf("rd%0d_req_ready low with the request register empty", p));
+    end
+  endfunction
 
   function automatic void core_reset_state();
     frame_open = 0;
+    frame_started = 0;
+    applied_enable = 0;
     frame_current = -1;
     frame_certain = -1;
     frame_floor = frames.size();
@@ -989,6 +1181,7 @@ module ptm_tb;
       rsp_waiting[p] = 0;
       rows_taken[p] = 0;
       good_rows[p] = 0;
+      bank_rows[p] = 0;
       error_rows[p] = 0;
     end
     for (int b = 0; b < 4; b++)
@@ -1000,6 +1193,8 @@ module ptm_tb;
     if (!rst_n) begin
       core_reset_edges++;
       core_release_edges = -1;
+      core_up_cycle = -1;
+      ready_seen = 0;
       if (core_reset_edges >= 3) begin
         if (core_judge) begin
           if (s_axis_tready)
@@ -1018,6 +1213,7 @@ module ptm_tb;
     end else begin
       if (core_reset_edges > 0) begin
         core_release_edges = 0;
+        core_up_cycle = cycle;
         tready_back = 0;
         req_ready_back = 0;
         reg_to_core();
@@ -1060,6 +1256,7 @@ module ptm_tb;
     core_reset_monitor();
 
     if (core_judge) begin
+      check_request_ready();
       if (s_axis_tvalid && s_axis_tready) begin
         stream_fired = 1;
         beats_taken++;
@@ -1092,6 +1289,7 @@ module ptm_tb;
       if (measuring && input_first >= 0 && s_axis_tvalid && s_axis_tuser && !s_axis_tready)
         input_held++;
     end
+    status_update();
 
     if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
@@ -1338,6 +1536,8 @@ module ptm_tb;
       ahb_read(REG_STALL + 12'(4 * p), stalls);
       if (grants > good_rows[p])
         fail($sformatf("GRANT_%0d reads %0d, more than the %0d rows read from the banks", p, grants, good_rows[p]));
+      if (ports_quiet(4'b1 << p) && grants < bank_rows[p])
+        fail($sformatf("GRANT_%0d reads %0d, fewer than the %0d rows that needed the banks", p, grants, bank_rows[p]));
       if (longint'(grants) + longint'(stalls) > cycle)
         fail($sformatf("GRANT_%0d + STALL_%0d read %0d + %0d, more than the %0d cycles run", p, p, grants, stalls, cycle));
     end
@@ -2472,6 +2672,12 @@ module ptm_tb;
     input_beats = 0;
     input_held = 0;
     polling = 0;
+    irq_pending = 0;
+    irq_pending_status = 0;
+    ready_seen = 0;
+    frame_started = 0;
+    applied_enable = 0;
+    status_init();
     registers_reset();
     send_config();
     for (int b = 0; b < 4; b++) begin
@@ -2494,6 +2700,7 @@ module ptm_tb;
       sweep_index[p] = 0;
       rows_taken[p] = 0;
       good_rows[p] = 0;
+      bank_rows[p] = 0;
       error_rows[p] = 0;
       windows_done[p] = 0;
       requests_taken[p] = 0;

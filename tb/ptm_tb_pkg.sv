@@ -234,6 +234,63 @@ package ptm_tb_pkg;
     endfunction
   endclass
 
+  // values that a model quantity took over time, so that a register read can be
+  // judged against any value held while its snapshot may have been taken
+  class ptm_history;
+    local longint stamps [$];
+    local longint values [$];
+
+    function new(longint value);
+      stamps.push_back(0);
+      values.push_back(value);
+    endfunction
+
+    function void set(longint cycle, longint value);
+      if (values[values.size() - 1] == value)
+        return;
+      stamps.push_back(cycle);
+      values.push_back(value);
+      while (stamps.size() > 2 && stamps[1] < cycle - 4000) begin
+        void'(stamps.pop_front());
+        void'(values.pop_front());
+      end
+    endfunction
+
+    function longint low(longint since);
+      longint result;
+      result = values[values.size() - 1];
+      for (int n = values.size() - 1; n >= 0; n--) begin
+        if (values[n] < result)
+          result = values[n];
+        if (stamps[n] <= since)
+          break;
+      end
+      return result;
+    endfunction
+
+    function longint high(longint since);
+      longint result;
+      result = values[values.size() - 1];
+      for (int n = values.size() - 1; n >= 0; n--) begin
+        if (values[n] > result)
+          result = values[n];
+        if (stamps[n] <= since)
+          break;
+      end
+      return result;
+    endfunction
+
+    function bit held(longint since, longint value);
+      for (int n = values.size() - 1; n >= 0; n--) begin
+        if (values[n] == value)
+          return 1;
+        if (stamps[n] <= since)
+          break;
+      end
+      return 0;
+    endfunction
+  endclass
+
   class ptm_request;
     int octave;
     int col;
