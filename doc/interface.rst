@@ -184,7 +184,7 @@ The block counts beats itself. A line always ends after ``WIDTH`` beats, and the
 
 Beats after the last line of a frame and before the next ``tuser`` beat are taken and dropped, and recorded as an overflow (``IRQ_STATUS.OVERFLOW``). Beats that arrive before the first ``tuser`` beat after a reset of the core, or while the applied ``CTRL.ENABLE`` is clear, are taken and dropped without a flag.
 
-``s_axis_tready`` may be low at any time. It is low while the core is in reset, until the core has received its configuration after a reset (see Resets), while a frame start waits (see Frame start), and while the write path is full. At a sustained rate of one beat every second cycle, with the four-port sweep running, the block may throttle the input at frame starts and for a few cycles around some tile-row changes, and it takes at least 98% of that rate over a frame (the rate is the number of beats taken divided by half the number of cycles). At a higher rate, ``s_axis_tready`` falls on some lines, because the four octaves produce up to 1.875 words for each input beat and the banks take one word a cycle.
+``s_axis_tready`` may be low at any time. It is low while the core is in reset, until the core has received its configuration after a reset (see Resets), while a frame start waits (see Frame start), and while the write path is full. At a sustained rate of one beat every second cycle, with the four-port sweep running, the block may throttle the input at frame starts and for a few cycles around some tile-row changes, and it takes at least 98% of that rate over a frame (the rate is the number of beats taken divided by half the number of cycles). The source in this figure makes one beat available every second cycle and offers the beats that are available back to back, as an image processor with a line buffer does. At a higher rate, ``s_axis_tready`` falls on some lines, because the four octaves produce up to 1.875 words for each input beat and the banks take one word a cycle.
 
 Storage and the band rule
 -------------------------
