@@ -70,7 +70,7 @@ Resets
 Signals between the write path and the read path
 ------------------------------------------------
 
-All of them are registers of the sending unit unless marked combinational.
+All of them are registers of the sending unit unless marked combinational or noted otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ All of them are registers of the sending unit unless marked combinational.
    * - ``wr_valid[1:0]``, ``wr_bank[k][3:0]``, ``wr_addr[k][7:0]``, ``wr_data[k][63:0]``
      - tiler
      - arbiter
-     - the two oldest words of the write queue, entry 0 the oldest
+     - entry 0 is the oldest word of the write queue; entry 1 is the oldest word of the same octave and row in the other bank of entry 0's pair, or else the second-oldest word; a row's last word is never a partner, and a tile row's first word is offered only as entry 0 (``wr_valid`` and ``wr_bank`` come from registers, ``wr_addr`` and ``wr_data`` from a slot select)
    * - ``wr_grant[1:0]`` (combinational)
      - arbiter
      - tiler
