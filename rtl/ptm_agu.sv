@@ -380,6 +380,7 @@ module ptm_agu
   logic                      parent_retired;
   logic                      written;
   logic                      retired;
+  logic                      unwritten_q;
   logic                      unwritten;
   logic                      data_permit;
   logic                      error_permit;
@@ -424,8 +425,17 @@ module ptm_agu
 
   // Once a waiting frame start has every word of the open frame stored, rows still unwritten
   // belong to a cut frame and never come, so a hold port gets the error response for them
-  // instead of blocking the start.
-  assign unwritten = port_hold & start_drained & ~written;
+  // instead of blocking the start. No row is written then, so the flag is taken from the cycle
+  // before, which keeps the row comparison off the error path.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      unwritten_q <= 1'b0;
+    end else begin
+      unwritten_q <= request_full & ~written;
+    end
+  end
+
+  assign unwritten = port_hold & start_drained & unwritten_q;
   assign error = retired | unwritten;
 
   // after its last request a hold port waits unchecked, and the error response reads no bank, so a
