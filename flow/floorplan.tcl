@@ -55,7 +55,7 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, keep-out %.3f 
   $die_width $die_height $core_width $core_height $keepout $start_util]
 
 # thermal sensor keep-out at the southeast corner
-odb::dbBlockage_create $block [um [expr {$core_x1 - $keepout}]] 0 [um $die_width] [um [expr {$core_y0 + $keepout}]]]
+odb::dbBlockage_create $block [um [expr {$core_x1 - $keepout}]] 0 [um $die_width] [um [expr {$core_y0 + $keepout}]]
 
 # strip and channel widths
 # Synthesis keeps unit names on flops only. Every other cell joins the region of the nearest flop

@@ -20,6 +20,7 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # reports at the slow corner with the flow constraints

@@ -8,7 +8,7 @@ set period $::env(PERIOD_PS)
 # slow-corner libraries, one set for each threshold voltage
 set vt_tags {}
 foreach vt $::env(SYNTH_VT) {
-  lappend vt_tags [string index $vt 0]
+  lappend vt_tags [string map {LVT L RVT R SLVT SL} $vt]
 }
 set cell_libs {}
 set seq_libs {}
