@@ -63,7 +63,7 @@ Wrappers: ``ptm_sram`` (``fakeram_256x64``), ``ptm_clock_gate`` (``ICGx1_ASAP7_7
 Resets
 ------
 
-``core_reset`` is the active-high output of ``u_core_reset``, a register of the ``clk`` domain. Every register of the ``clk`` domain except the synchronizer stages is reset synchronously by it. Ready and valid outputs are registers cleared by ``core_reset`` and are also gated by it, so they fall in the cycle after ``core_reset`` rises and no transfer is taken at the next edge.
+``core_reset`` is the active-high output of ``u_core_reset``, taken from its second synchronizer stage and held inactive in ``test_mode``. Every register of the ``clk`` domain except the synchronizer stages is reset synchronously by it. Ready and valid outputs are registers cleared by ``core_reset`` and are also gated by it, so they are low at the third rising edge of ``clk`` after ``rst_n`` falls and no transfer is taken there.
 
 ``hresetn`` is synchronous to ``hclk`` and resets the ``hclk`` domain synchronously, ORed with ``test_mode``.
 
@@ -123,6 +123,10 @@ All of them are registers of the sending unit unless marked combinational or not
      - ctrl
      - stream input, generators
      - the core holds a configuration since its reset; ready outputs stay low without it
+   * - ``start_drained``
+     - ctrl
+     - generators
+     - a frame start waits and every word of the old frame is stored; a held port's waiting request for rows that are not written then ends in the error response
    * - ``port_granted[3:0]``, ``port_stalled[3:0]``, ``read_error[3:0]``
      - arbiter, generators
      - ctrl
@@ -162,3 +166,8 @@ Read pipeline
 The grant is combinational from the lane request registers and the write entries, and is registered at edge 2. The same combinational grant holds every lane request register of a port that is not granted and pops the write queue, so the stall reaches all four generators and the tiler in one cycle. This is the design's critical loop and the floorplan puts the generators and the arbiter side by side.
 
 Each port's response queue has room for the rows in flight. A generator issues a row only when the queue has a free entry counting the rows already issued, so ``rdN_rsp_ready`` may fall at any time.
+
+Crossings
+---------
+
+Both crossings are four-phase handshakes on levels, each level passed through ``ptm_sync``, with the data held steady by the sending side while its request is high. The core raises ``config_want`` after its reset and ``config_alive`` while it is out of reset. The register side sends a written set only to a live core, drops a request that is under way when the core goes into reset, and marks with ``config_fresh`` a set that was sent after the core asked. Only a fresh set raises ``core_ready``. The status snapshot goes the other way under ``status_req`` and ``status_ack``, and carries the events that happened since the previous snapshot.
