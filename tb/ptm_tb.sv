@@ -675,6 +675,9 @@ module ptm_tb;
   int stream_gap;
   int stream_gap_max;
   int gap_left;
+  int stream_period;
+  int stream_tick;
+  int stream_made;
   bit stream_hold;
   bit stream_flush;
   bit stream_fired;
@@ -683,22 +686,37 @@ module ptm_tb;
   longint longest_throttle;
   longint throttle_run;
 
+  // with stream_period set, the source makes one beat available every stream_period cycles
+  // and offers the available beats back to back, so it catches up after a throttle
   function automatic void drive_stream();
     if (stream_fired) begin
       void'(stream_queue.pop_front());
       s_axis_tvalid = 0;
       gap_left = stream_gap_max > stream_gap ? rng.range(stream_gap, stream_gap_max) : stream_gap;
+      if (stream_period > 0) begin
+        gap_left = 0;
+        stream_made--;
+      end
       stream_fired = 0;
     end
     if (stream_flush) begin
       stream_queue.delete();
       s_axis_tvalid = 0;
+      stream_made = 0;
       stream_flush = 0;
+    end
+    if (stream_period > 0) begin
+      stream_tick++;
+      if (stream_tick >= stream_period) begin
+        stream_tick = 0;
+        if (stream_made < stream_queue.size())
+          stream_made++;
+      end
     end
     if (!s_axis_tvalid) begin
       if (gap_left > 0)
         gap_left--;
-      else if (!stream_hold && stream_queue.size() > 0) begin
+      else if (!stream_hold && stream_queue.size() > 0 && (stream_period == 0 || stream_made > 0)) begin
         s_axis_tdata = stream_queue[0].data;
         s_axis_tuser = stream_queue[0].user;
         s_axis_tlast = stream_queue[0].last;
@@ -1589,7 +1607,7 @@ module ptm_tb;
     height = 96;
     configure(120, height, 32'h1);
     core_release();
-    stream_gap = 1;
+    stream_period = 2;
     push_lines(120, height, 1);
     count_throttle = 1;
     polling = 1;
@@ -2644,6 +2662,9 @@ module ptm_tb;
     stream_gap = 0;
     stream_gap_max = 0;
     gap_left = 0;
+    stream_period = 0;
+    stream_tick = 0;
+    stream_made = 0;
     stream_hold = 0;
     stream_flush = 0;
     stream_fired = 0;
