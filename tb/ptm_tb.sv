@@ -1673,6 +1673,33 @@ module ptm_tb;
     check_status(32'h0F, 32'h1F);
   endtask
 
+  // Two ports take two windows each in the same cycle. Their banks never meet, so neither
+  // port may stall and each pair of windows must run without an idle cycle.
+  task automatic apart_windows(int p, int octave_p, int col_p, int row_p, int q, int octave_q, int col_q, int row_q);
+    ptm_request first [2];
+    ptm_request second [2];
+    logic [31:0] stalls_start [2];
+    logic [31:0] stalls_end [2];
+    ahb_read(REG_STALL + 12'(4 * p), stalls_start[0]);
+    ahb_read(REG_STALL + 12'(4 * q), stalls_start[1]);
+    for (int k = 0; k < 2; k++) begin
+      first[k] = queue_request(p, octave_p, col_p, row_p);
+      second[k] = queue_request(q, octave_q, col_q, row_q);
+    end
+    wait_quiet();
+    cycles(SNAPSHOT_AGE);
+    if (first[0].handshake != second[0].handshake)
+      fail($sformatf("bench: rd%0d and rd%0d took their first windows in different cycles", p, q));
+    ahb_read(REG_STALL + 12'(4 * p), stalls_end[0]);
+    ahb_read(REG_STALL + 12'(4 * q), stalls_end[1]);
+    if (stalls_end[0] != stalls_start[0] || stalls_end[1] != stalls_start[1])
+      fail($sformatf("STALL_%0d and STALL_%0d rose by %0d and %0d on rd%0d %s and rd%0d %s, which share no bank",
+                     p, q, stalls_end[0] - stalls_start[0], stalls_end[1] - stalls_start[1], p, first[0].name(), q, second[0].name()));
+    if (first[1].first_cycle != first[0].last_cycle + 1 || second[1].first_cycle != second[0].last_cycle + 1)
+      fail($sformatf("idle cycles between back-to-back windows on rd%0d %s and rd%0d %s, which share no bank",
+                     p, first[0].name(), q, second[0].name()));
+  endtask
+
   // latency: isolated requests with the writer idle
 
   task automatic test_latency();
@@ -1692,6 +1719,14 @@ module ptm_tb;
       waiting.delete();
       wait_quiet();
       probe_resident(1);
+
+      // Pairs of ports whose banks never meet: rd2 asks for windows below the frame, which
+      // read no bank, while rd0 reads bank 6 in the first row of each window. At the right
+      // edge of the stripe rd3 reads only odd words, and rd0 at octave 3 only even ones.
+      if (pauses[n] == 96) begin
+        apart_windows(2, 0, 2, 200, 0, 0, 0, 11);
+        apart_windows(3, 0, 63, 10, 0, 3, 0, 0);
+      end
       line = pauses[n];
       if (line < 192) begin
         waiting.push_back(queue_request(3, 0, 9, line / 8 + 1));
@@ -2295,6 +2330,29 @@ module ptm_tb;
     cycles(100);
     check_status(32'h09, 32'h1F);
 
+    // the set takes two synchronizer stages to reach the core, so STATUS read in the cycle
+    // after a configuration write, or one cycle later, still shows CONFIG_BUSY
+    for (int gap = 0; gap < 2; gap++) begin
+      ops.delete();
+      ops.push_back(ahb_op(1, REG_CTRL, 32'h1));
+      if (gap > 0) begin
+        op = ahb_op(0, REG_STATUS, 0);
+        op.trans = 2'b00;
+        ops.push_back(op);
+      end
+      ops.push_back(ahb_op(0, REG_STATUS, 0));
+      ahb_read_log.delete();
+      ahb_sequence(ops);
+      if (ahb_read_log.size() != 1)
+        fail("bench: no STATUS read after the configuration write");
+      else if (!ahb_read_log[0][4])
+        fail($sformatf("STATUS read 0x%02x %0d cycles after the data phase of a configuration write, CONFIG_BUSY expected",
+                       ahb_read_log[0], gap + 1));
+      cycles(CONFIG_SETTLE);
+    end
+    cycles(CONFIG_SETTLE);
+    check_status(32'h09, 32'h1F);
+
     // status registers in mid-frame
     stream_gap = 0;
     push_lines(8, 20, 1);
@@ -2399,6 +2457,7 @@ module ptm_tb;
 
   task automatic test_lag();
     longint start;
+    int index;
     ptm_request request;
     ptm_request waiting [$];
     ptm_request held [$];
@@ -2474,7 +2533,48 @@ module ptm_tb;
     foreach (waiting[n])
       if (!waiting[n].done)
         fail($sformatf("%s not answered after its rows were written", waiting[n].name()));
+
+    // windows right of the octave 1 stripe read only their parent, so the parent's retired
+    // tile rows give the error response and the window's own retired rows do not
+    for (int row = 0; row <= 5; row++) begin
+      request = queue_request(0, 1, 16 + row % 2, row);
+      request.must_error = row < 5;
+      request.no_error = row == 5;
+    end
+    wait_quiet();
     cycles(EVENT_DELAY);
+    check_counters();
+
+    // rd0 holds two windows on octave 3 tile row 1, which stops the writer before octave 3
+    // tile row 3 (line 199); with 21 words a line the write queue fills to its last entry
+    ahb_write(REG_WIDTH, 21);
+    ahb_write(REG_HEIGHT, 208);
+    cycles(2 * CONFIG_SETTLE);
+    stream_gap = 0;
+    index = frames.size();
+    push_lines(21, 208, 1);
+    while (frame_current < index || current_frame().rows_done(3) < 16)
+      @(tick);
+    held.delete();
+    ready_mode[0] = READY_NEVER;
+    held.push_back(queue_request(0, 3, 0, 1));
+    held.push_back(queue_request(0, 3, 2, 1));
+    wait_lines(190);
+    count_throttle = 1;
+    longest_throttle = 0;
+    cycles(800);
+    count_throttle = 0;
+    if (longest_throttle < 400)
+      fail($sformatf("s_axis_tready did not fall while rd0 held two windows on octave 3 tile row 1 (%0d lines taken)",
+                     current_lines()));
+    ready_mode[0] = READY_ALWAYS;
+    foreach (held[n])
+      wait_request(held[n], 500);
+    wait_stream_sent();
+    wait_quiet();
+    probe_resident(0);
+    cycles(EVENT_DELAY);
+    check_rows_registers(frames[index]);
     check_counters();
   endtask
 
