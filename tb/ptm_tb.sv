@@ -765,6 +765,7 @@ module ptm_tb;
   int rows_seen;
 
   longint rows_taken [PORTS];
+  longint busy_cycles [PORTS];
   longint good_rows [PORTS];
   longint bank_rows [PORTS];
   longint error_rows [PORTS];
@@ -1198,6 +1199,7 @@ module ptm_tb;
       port_floor[p] = frame_floor;
       rsp_waiting[p] = 0;
       rows_taken[p] = 0;
+      busy_cycles[p] = 0;
       good_rows[p] = 0;
       bank_rows[p] = 0;
       error_rows[p] = 0;
@@ -1299,8 +1301,11 @@ module ptm_tb;
           take_request(p);
         end
 
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
+        if (outstanding[p].size() > 0)
+          busy_cycles[p]++;
         check_response(p);
+      end
 
       update_may_error();
       measure();
@@ -1556,8 +1561,9 @@ module ptm_tb;
         fail($sformatf("GRANT_%0d reads %0d, more than the %0d rows read from the banks", p, grants, good_rows[p]));
       if (ports_quiet(4'b1 << p) && grants < bank_rows[p])
         fail($sformatf("GRANT_%0d reads %0d, fewer than the %0d rows that needed the banks", p, grants, bank_rows[p]));
-      if (longint'(grants) + longint'(stalls) > cycle)
-        fail($sformatf("GRANT_%0d + STALL_%0d read %0d + %0d, more than the %0d cycles run", p, p, grants, stalls, cycle));
+      if (status_settled() && longint'(grants) + longint'(stalls) > busy_cycles[p])
+        fail($sformatf("GRANT_%0d + STALL_%0d read %0d + %0d, more than the %0d cycles in which rd%0d had a request open",
+                       p, p, grants, stalls, busy_cycles[p], p));
     end
   endtask
 
@@ -2451,6 +2457,45 @@ module ptm_tb;
     wait_quiet();
     cycles(EVENT_DELAY);
     check_counters();
+    carry_counters();
+  endtask
+
+  // Four ports read windows of both lanes and both words of a pair, whose banks often meet,
+  // until STALL_0 has passed 65,536, so that every counter carries into its upper half. rd1
+  // takes its rows with gaps while GRANT_1 passes 65,536, so that its carry meets a pause.
+  task automatic carry_counters();
+    ptm_frame frame;
+    logic [31:0] stalls;
+    logic [31:0] grants;
+    longint start;
+    frame = current_frame();
+    stalls = 0;
+    start = cycle;
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = PORT_QUEUE;
+    while (stalls < 66000 && cycle - start < 400000) begin
+      ahb_read(REG_GRANT + 12'd4, grants);
+      ready_mode[1] = grants > 64000 && grants < 67000 ? READY_RANDOM : READY_ALWAYS;
+      for (int p = 0; p < PORTS; p++)
+        while (port_queue[p].size() < 64) begin
+          int octave;
+          octave = p == 0 ? 1 : rng.below(2);
+          void'(queue_request(p, octave, 2 * rng.below(octave == 0 ? 7 : 3) + 1, frame.newest_tile(octave) - rng.below(2)));
+        end
+      cycles(500);
+      ahb_read(REG_STALL, stalls);
+    end
+    wait_quiet();
+    cycles(EVENT_DELAY);
+    $display("counters: %0d cycles of reads, STALL_0 at %0d", cycle - start, stalls);
+    if (stalls < 66000)
+      fail($sformatf("STALL_0 reached only %0d in %0d cycles of reads", stalls, cycle - start));
+    check_counters();
+    for (int p = 0; p < PORTS; p++) begin
+      ahb_read(REG_GRANT + 12'(4 * p), grants);
+      if (grants != good_rows[p])
+        fail($sformatf("GRANT_%0d reads %0d, expected %0d rows", p, grants, good_rows[p]));
+    end
   endtask
 
   // lag: readers behind the writer
@@ -2820,6 +2865,7 @@ module ptm_tb;
       stall_left[p] = 0;
       sweep_index[p] = 0;
       rows_taken[p] = 0;
+      busy_cycles[p] = 0;
       good_rows[p] = 0;
       bank_rows[p] = 0;
       error_rows[p] = 0;
@@ -2897,7 +2943,7 @@ module ptm_tb;
         test_backpressure();
       end
       "ahb": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 500000;
         test_ahb();
       end
       "lag": begin
