@@ -1817,6 +1817,35 @@ module ptm_tb;
     cycles(EVENT_DELAY);
     check_counters();
     check_status(32'h0F, 32'h1F);
+
+    // A core reset a few cycles after a configuration write falls inside its handshake, which
+    // the reset drops. The written set must still be applied once the core is released. Short
+    // pulses end before the register side sees the core go down, so the core then receives a
+    // set that was sent before it asked.
+    for (int k = 0; k < 6; k++) begin
+      int words;
+      words = 3 + 2 * k;
+      ahb_write(REG_WIDTH, words);
+      ahb_write(REG_HEIGHT, 16);
+      ahb_write(REG_CTRL, 32'h1);
+      cycles(2 * k);
+      #(clk_period * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+      rst_n = 0;
+      cycles(k % 2 == 0 ? 3 : 10);
+      core_release();
+      cycles(100);
+      check_status(32'h09, 32'h1F);
+      frame_index = frames.size();
+      push_lines(words, 16, 1);
+      wait_stream_sent();
+      wait_quiet();
+      if (frames.size() != frame_index + 1 || !frames[frame_index].complete() || frames[frame_index].width != 8 * words)
+        fail($sformatf("the frame after a core reset inside a configuration handshake was not taken at %0d words", words));
+      else
+        probe_resident(0);
+    end
+    cycles(EVENT_DELAY);
+    check_counters();
   endtask
 
   // reset_ahb: hresetn alone in mid-traffic
