@@ -235,6 +235,32 @@ if {$stitched == 0} {
   if {$open} {
     lappend problems "$open scan flops have no scan input"
   }
+  # scan inputs and ports seen from a net, through the buffers that placement added
+  proc chain_sinks {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net]
+    for {set next 0} {$next < [llength $nets] && $next < 64} {incr next} {
+      set current [lindex $nets $next]
+      foreach bterm [$current getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|HB)} $master] && [set out [[$inst findITerm Y] getNet]] ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+    return [list $flops $ports]
+  }
+
   set seen 0
   set lengths {}
   for {set chain 0} {$chain < 9} {incr chain} {
@@ -243,15 +269,14 @@ if {$stitched == 0} {
     set length 0
     set last ""
     while 1 {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-        }
+      lassign [chain_sinks $net] flops ports
+      if {[llength $flops] > 1} {
+        lappend problems "chain $chain forks after [expr {$last eq "" ? "scan_in" : $last}]"
       }
-      if {$next eq ""} {
+      if {[llength $flops] == 0 || $length > 100000} {
         break
       }
+      set next [lindex $flops 0]
       incr length
       set name [$next getName]
       if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $planned} {
@@ -259,26 +284,12 @@ if {$stitched == 0} {
       }
       set last $name
       set net [[$next findITerm QN] getNet]
-      if {$net eq "NULL" || $length > 100000} {
+      if {$net eq "NULL"} {
+        set ports {}
         break
       }
     }
-    set reaches 0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && "scan_out\[$chain\]" in [lmap port [$out getBTerms] {$port getName}]} {
-          set reaches 1
-        }
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set reaches 1
-      }
-    }
-    if {!$reaches} {
+    if {"scan_out\[$chain\]" ni $ports} {
       lappend problems "chain $chain does not reach scan_out\[$chain\]"
     }
     if {[regexp {stage1(\\?\[\d+\\?\])?_reg$} $last]} {
