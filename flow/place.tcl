@@ -29,13 +29,16 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock
 report_checks -path_delay min -scenes ff -group_path_count 5 > $reports/3_place_hold.rpt
 set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
 set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}]
-report_design_area > $reports/3_place_area.rpt
-set file [open $reports/3_place_area.rpt a]
+sta::redirect_string_begin
+report_design_area
+set area [sta::redirect_string_end]
+set file [open $reports/3_place_area.rpt w]
+puts -nonewline $file $area
 puts $file [format "wns_ss_ps %.1f" $wns]
 puts $file [format "tns_ss_ps %.1f" $tns]
 close $file
+puts -nonewline $area
 puts [format "placement: WNS %.1f ps, TNS %.1f ps at SS" $wns $tns]
-report_design_area
 
 save_stage 3_place
 
