@@ -343,6 +343,7 @@ class Sweep:
         self.peak_fill = 0
         self.throttled = 0
         self.start_held = 0
+        self.beats_taken = 0
         self.write_lost = 0
         self.write_priority_cycles = 0
         self.loss_count = [0] * PORTS
@@ -425,9 +426,12 @@ class Sweep:
         while not done:
             # stream input
             held_beat = None
+            # the source makes a beat available every second cycle and catches up after a
+            # throttle, but builds no backlog while a frame start holds it
             if cycle >= next_beat:
                 if start_pending:
                     self.start_held += 1
+                    next_beat = cycle + 1
                 elif not ready:
                     self.throttled += 1
                 else:
@@ -436,7 +440,8 @@ class Sweep:
                         frame_open = False
                     else:
                         held_beat = (line, beat)
-                    next_beat = cycle + 2
+                        self.beats_taken += 1
+                    next_beat = next_beat + 2
             if held_beat is not None:
                 for word in words_of_beat(held_beat[0], held_beat[1], width_words, height):
                     self.queue.append(word)
@@ -579,7 +584,8 @@ class Sweep:
                     worst = (count, port.index, history[n][0])
         return {"grant_rate_pct": rate, "grant_min_of_8": worst[0], "worst_port": worst[1], "worst_cycle": worst[2],
                 "peak_fill": self.peak_fill, "throttled": self.throttled, "start_held": self.start_held,
-                "write_priority_cycles": self.write_priority_cycles, "cycles": self.cycles}
+                "write_priority_cycles": self.write_priority_cycles, "cycles": self.cycles,
+                "beats_taken": self.beats_taken}
 
 
 PHASES = [(0, 0, 0, 0), (0, 1, 2, 3), (0, 2, 4, 6), (0, 3, 5, 6), (3, 0, 2, 1), (0, 4, 1, 5), (5, 2, 7, 0), (1, 1, 6, 6)]
@@ -594,8 +600,7 @@ def sweep_figures(rule, guard, phases, height, frames, offer, verbose):
             print(f"  phases {delays}: rate {result['grant_rate_pct']:.2f}% min_of_8 {result['grant_min_of_8']} "
                   f"(port {result['worst_port']} from cycle {result['worst_cycle']}) peak fill {result['peak_fill']} "
                   f"throttled {result['throttled']} write priority {result['write_priority_cycles']}")
-        # each throttled cycle delays the source by one cycle
-        result["input_rate_pct"] = 100.0 * (1.0 - result["throttled"] / max(result["cycles"], 1))
+        result["input_rate_pct"] = 100.0 * result["beats_taken"] / max((result["cycles"] - result["start_held"]) / 2, 1)
         if total is None:
             total = dict(result)
             total["worst_phases"] = delays

@@ -16,7 +16,7 @@ package ptm_pkg;
   localparam int WRITE_QUEUE_DEPTH = 16;
 
   // halo depth in pixel columns, 2 to 8
-  localparam int HALO_COLS = 2;
+  localparam int HALO_COLS = 4;
 
   // response rows a port may have granted and not yet taken
   localparam int RESPONSE_DEPTH = 8;
