@@ -4,25 +4,25 @@ Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vi
 
 ![Placement of the ptm block](runs/images/ptm_place.png)
 
-The design is not signed off. No revision has been built yet.
+The design is not signed off. The RTL is complete at full size and passes its testbench, coverage and mutants. The base has been synthesized and placed at 909 ps. Clock tree, routing, GDS and the full sign-off run have not yet been done. Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives.
 
 ## Targets and results
 
-| target | value | measured |
-|---|---|---|
-| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV | not yet measured |
-| hold | slow and fast corners | not yet measured |
-| register clock | 2.5 ns, asynchronous | not yet measured |
-| scan shift | 100 MHz | not yet measured |
-| port budgets | stream 364 ps, read ports 455 ps, AHB 1.1 ns | not yet measured |
-| grant rate, sustained sweep | each port at least 7 of every 8 cycles | not yet measured |
-| request to first data | at most 9 cycles | not yet measured |
-| window and parent | 8 cycles | not yet measured |
-| cells | about 50,000 plus 18 SRAMs | not yet measured |
-| SLVT share | at most 32% of cells | not yet measured |
-| starting utilization | 46% | not yet measured |
-| static IR drop | at most 3% per rail | not yet measured |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | not yet measured |
+| target | value | measured | run |
+|---|---|---|---|
+| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV | placed WNS -11.1 ps, TNS -80.0 ps (flow SDC, ideal clocks) | P001 |
+| hold | slow and fast corners | -12.2 ps at FF before repair (SRAM inputs) | P001 |
+| register clock | 2.5 ns, asynchronous | not yet measured | |
+| scan shift | 100 MHz | not yet measured | |
+| port budgets | stream 364 ps, read ports 455 ps, AHB 1.1 ns | worst placed path is a read-port input, -11.1 ps | P001 |
+| grant rate, sustained sweep | each port at least 7 of every 8 cycles | 100.00%, 8 of 8 (input taken at 99.98% of half its peak rate) | F001 |
+| request to first data | at most 9 cycles | 8 | F001 |
+| window and parent | 8 cycles | 8 | F001 |
+| cells | about 50,000 plus 18 SRAMs | 68,814 plus 18 SRAMs at `HALO_COLS` = 4 (planned size corrected) | S001 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | S001 |
+| starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | P001 |
+| static IR drop | at most 3% per rail | not yet measured | |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | not yet built; the model gives ECO A 5 grants in the worst 8 cycles | M001 |
 
 ## Documents
 
@@ -50,7 +50,8 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 
 | command | does |
 |---|---|
-| `signoff run signoff/ptm.toml --only lock,design,bench` | testbench on the RTL |
+| `signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
+| `python3 model/ptm_model.py --check` | reference model self-checks and the sweep's grant figures |
 | `make synth floorplan place` | synthesis, floorplan and placement of the base |
 | `make model` | Murphi models (outside CI) |
 | `make signoff` | all revisions from a clean checkout to GDS, then sign-off and the project's own checks |
@@ -59,6 +60,6 @@ CI calls `.ci/run`. Build output goes to `build/`.
 
 ## Status
 
-Closed: the interface, the microarchitecture, the specification with its derived floorplan and power budget, the design review, the integration notes, the locked limits and the wrappers of the SRAM, clock gate and synchronizers.
+Closed: the specification, interface and microarchitecture documents, the design review (R1 to R22), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%, mutants 29 of 30 and 19 of 20), the constraints of both modes, and the flow through placement with its floorplan check.
 
-Open: the RTL of the units, the testbench, the reference and Murphi models, the constraints, the flow scripts and the Makefile, and every measured figure.
+Open: the clock tree, routing, GDS and the first full `signoff run`, the project's own scan-shift and four-state scripts, RTL freeze, and both ECO revisions. ECO A misses the grant limit in the reference model (5 of 8 against 7), so its guard rule needs more work before that revision is built.
