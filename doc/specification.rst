@@ -19,7 +19,7 @@ Each port returns a window and its parent in 8 consecutive cycles. A request who
 Size
 ----
 
-The block is planned at about 50,000 standard-cell instances and 18 SRAM macros (``fakeram_256x64``, 256 words of 64 bits): sixteen banks and two line memories. The instance count is an estimate. The first synthesis counts cells at ``HALO_COLS`` = 4, and the halo depth is then set between 2 and 8 to come nearest to 50,000, provided that the grant figures still hold. Each halo column adds 128 flip-flops to each port. If the count stays off, the planned size is corrected and recorded here, and no logic is added to reach it.
+The block is planned at about 50,000 standard-cell instances and 18 SRAM macros (``fakeram_256x64``, 256 words of 64 bits): sixteen banks and two line memories. The instance count is an estimate. The first synthesis counts cells at ``HALO_COLS`` = 4, and the halo depth is then set between 2 and 8 to come nearest to 50,000, provided that the grant figures still hold. Each halo column adds 128 flip-flops to each port. If the count stays off, the planned size is corrected and recorded here, and no logic is added to reach it. The first synthesis gave 68,814 cells at ``HALO_COLS`` = 4, 65,266 at 2 and 74,228 at 8 (runs S001 to S003). At 2 the sweep's input falls to 96.59% of half its peak rate in the reference model, below the 98% that the sweep presumes, so the depth stays at 4 and the planned size is corrected to about 69,000 cells and 9,450 um2 of cell area.
 
 Clocks, resets and modes
 ------------------------
@@ -226,7 +226,7 @@ The outline is a rectangle of width ``W`` = 1.2 ``H``, wider east to west, with 
      - 18,140 / (40,818 - 1,368)
      - 46.0%
 
-The outline is fixed at RTL freeze by the same derivation from the frozen netlist's cell area. The count of registers below (about 14,200 scan flip-flops of 0.36 um2, 5,200 um2 alone) puts the cell area nearer 8,750 um2 than the planned 5,500 um2. At that area the derivation gives about 240 x 200 um. The planned outline above is used for the trial placement, which holds the estimated cells at 33% of the free row area.
+The outline is fixed at RTL freeze by the same derivation from the frozen netlist's cell area. The count of registers below (about 14,200 scan flip-flops of 0.36 um2, 5,200 um2 alone) puts the cell area nearer 8,750 um2 than the planned 5,500 um2. The first synthesis has 9,445 um2 of cells, and the floorplan script derives from it a die of 246.888 x 205.740 um with a keep-out of 40.77 um and a starting utilization of 45.94% (run P001). The floorplan document gives the regions of that outline.
 
 Regions
 ~~~~~~~
@@ -408,7 +408,7 @@ The fakeram Liberty is a single abstract view (0.7 V, 25 C) with 218 ps from clo
 Scan
 ~~~~
 
-The design is fully scanned, and all flip-flops except the synchronizer stages are scan cells (``SDFHx*``). There are nine chains. Chains 0 to 7 are clocked by ``clk`` and balanced over its about 14,000 flip-flops, and chain 8 is clocked by ``hclk``, so no chain crosses domains. The ``SDFH`` cells have only an inverting output (``QN``), and each chain is stitched from ``QN`` to the next ``SI``, so the data is inverted at every flip-flop. Chain lengths are not yet measured. Scan is inserted after placement, and in the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+The design is fully scanned, and all flip-flops except the synchronizer stages are scan cells (``SDFHx*``). There are nine chains. Chains 0 to 7 are clocked by ``clk`` and balanced over its about 14,000 flip-flops, and chain 8 is clocked by ``hclk``, so no chain crosses domains. The ``SDFH`` cells have only an inverting output (``QN``), and each chain is stitched from ``QN`` to the next ``SI``, so the data is inverted at every flip-flop. In the trial placement the clk chains hold 1,947 or 1,948 flip-flops each and chain 8 holds 407 (run P001). Scan is inserted after placement, and in the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
 
 Power
 -----
@@ -450,7 +450,7 @@ The specification and the reference model come before the RTL.
 Reference model
 ~~~~~~~~~~~~~~~
 
-A Python model (``model/ptm_model.py``) computes the pyramid, the bank mapping and the response to each request, and models arbitration cycle by cycle. It gives the grant figures of the sustained sweep for the base and for ECO A before the arbiter RTL is written. Its own checks run in CI. The grant figures are not yet measured.
+A Python model (``model/ptm_model.py``) computes the pyramid, the bank mapping and the response to each request, and models arbitration cycle by cycle. It gives the grant figures of the sustained sweep for the base and for ECO A before the arbiter RTL is written. Its own checks run in CI. With the mapping and arbitration as built, ``python3 model/ptm_model.py --check`` gives the base 100.00% and 8 grants in the worst 8 cycles with the input taken at 99.99% of half its peak rate, and ECO A 97.85% and 5 (run M001). The ECO A figure misses the limit of 7 and is open for that revision.
 
 Murphi models
 ~~~~~~~~~~~~~
@@ -517,7 +517,7 @@ The self-checking top-level testbench (``tb/ptm_tb.sv``) is written from the int
      - misplaced ``tlast`` and ``tuser``, beats after the last line, beats before the first ``tuser``
      -
 
-A port counts as granted in a cycle when all of its banks are granted, and the figures are taken over all cycles after each port's first pass. The figures are not yet measured.
+A port counts as granted in a cycle when all of its banks are granted, and the figures are taken over all cycles after each port's first pass. The testbench gives grant_rate_pct 100.00, grant_min_of_8 8 and input_rate_pct 99.98 (run F001).
 
 Sign-off
 ~~~~~~~~
