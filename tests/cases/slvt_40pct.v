@@ -1,0 +1,20 @@
+module slvt_case (input a, input clk, output y);
+  wire n1, n2, n3, n4, n5, n6, n7, n8, n9;
+  INVx1_ASAP7_75t_SL u1 (.A(a), .Y(n1));
+  BUFx2_ASAP7_75t_SL u2 (.A(n1), .Y(n2));
+  NAND2x1_ASAP7_75t_SL u3 (.A(n1), .B(n2), .Y(n3));
+  DFFHQNx1_ASAP7_75t_SL u4 (.CLK(clk), .D(n3), .QN(n4));
+  INVx1_ASAP7_75t_L u5 (.A(n4), .Y(n5));
+  NOR2x1_ASAP7_75t_L u6 (.A(n4), .B(n5), .Y(n6));
+  AND2x2_ASAP7_75t_R u7 (.A(n5), .B(n6), .Y(n7));
+  OR2x2_ASAP7_75t_R u8 (.A(n6), .B(n7), .Y(n8));
+  SDFHx1_ASAP7_75t_R u9 (.CLK(clk), .D(n8), .SE(a), .SI(n1), .QN(n9));
+  BUFx2_ASAP7_75t_R u10 (.A(n9), .Y(y));
+  fakeram_256x64 u_ram (.clk(clk), .ce_in(1'b0), .we_in(1'b0), .addr_in(8'd0), .wd_in(64'd0), .rd_out());
+  TAPCELL_ASAP7_75t_R tap1 ();
+  TAPCELL_ASAP7_75t_L tap2 ();
+  FILLER_ASAP7_75t_R fill1 ();
+  FILLERxp5_ASAP7_75t_L fill2 ();
+  DECAPx2_ASAP7_75t_R decap1 ();
+  DECAPx10_ASAP7_75t_L decap2 ();
+endmodule
