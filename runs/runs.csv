@@ -5,3 +5,4 @@ S002,2026-12-22,127ca48,synthesis,,,,,,,65266,"trial at HALO_COLS 2, 14,400 flop
 S003,2026-12-22,127ca48,synthesis,,,,,,,74228,"trial at HALO_COLS 8, 18,040 flops"
 P001,2026-12-22,5118c2e,placement,-11.1,-80.0,-12.2,,,24412,68814,"trial placement at SS with the flow SDC; hold at FF before repair"
 F001,2026-12-22,e57db28,function,,,,,,,,"signoff lock design bench coverage mutants: all pass, 29 of 30 and 19 of 20 mutants"
+I001,2026-12-22,5118c2e,placement,,,,,,24412,68814,"IR estimate on P001: VDD 1.17%, VSS 1.20% (typical, 20% activity, 3.5 mW a macro, bumps)"
