@@ -21,7 +21,7 @@ The design is not signed off. The RTL is complete at full size and passes its te
 | cells | about 50,000 plus 18 SRAMs | 68,814 plus 18 SRAMs at `HALO_COLS` = 4 (planned size corrected) | S001 |
 | SLVT share | at most 32% of cells | 0% (LVT and RVT only) | S001 |
 | starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | P001 |
-| static IR drop | at most 3% per rail | not yet measured | |
+| static IR drop | at most 3% per rail | estimate on the placement: VDD 1.17%, VSS 1.20% (assumed activity) | I001 |
 | ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | not yet built; the model gives ECO A 5 grants in the worst 8 cycles | M001 |
 
 ## Documents
