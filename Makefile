@@ -114,3 +114,83 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# project checks beside sign-off: four-state reset, scan shift and SLVT share, each with a
+# selftest that must see it fail
+FOURSTATE_DIR := build/fourstate
+FOURSTATE_NETLIST ?= $(NETLIST)
+SCAN_DIR := build/scan
+SCAN_STAGE ?= 3_place
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
+SLVT_DIR := build/slvt
+SLVT_STAGE ?= 3_place
+
+.PHONY: check-fourstate check-fourstate-netlist check-fourstate-selftest check-scan-shift \
+  check-scan-shift-selftest check-slvt check-slvt-selftest
+
+check-fourstate:
+	@scripts/fourstate.sh $(FOURSTATE_DIR)/rtl rtl $(RTL_FILES)
+
+check-fourstate-netlist:
+	@scripts/fourstate.sh $(FOURSTATE_DIR)/netlist netlist $(FOURSTATE_NETLIST)
+
+# the request register of every read port loses its reset
+check-fourstate-selftest:
+	@mkdir -p $(FOURSTATE_DIR)/selftest/rtl
+	@sed -e "/^\s*request_full <= 1'b0;/d" rtl/ptm_agu.sv > $(FOURSTATE_DIR)/selftest/rtl/ptm_agu.sv
+	@! cmp -s rtl/ptm_agu.sv $(FOURSTATE_DIR)/selftest/rtl/ptm_agu.sv || { echo "selftest: no reset was removed"; exit 1; }
+	@if scripts/fourstate.sh $(FOURSTATE_DIR)/selftest rtl \
+	  $(subst rtl/ptm_agu.sv,$(FOURSTATE_DIR)/selftest/rtl/ptm_agu.sv,$(RTL_FILES)) > $(FOURSTATE_DIR)/selftest.log; then \
+	  echo "selftest: the check passed RTL with a register left without reset"; exit 1; fi
+	@grep -q "^fourstate: FAIL rd0_req_ready bit 0 is x" $(FOURSTATE_DIR)/selftest.log || \
+	  { tail -n 20 $(FOURSTATE_DIR)/selftest.log; echo "selftest: no unknown rd0_req_ready reported"; exit 1; }
+	@grep "^fourstate: FAIL" $(FOURSTATE_DIR)/selftest.log | head -n 12
+	@echo "selftest: the check failed RTL with a register left without reset, as it should"
+
+$(SCAN_DIR)/ptm_scan.v: FORCE
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $@
+	@SCAN_DATABASE=$(BUILD)/$(SCAN_STAGE).odb SCAN_NETLIST=$@ openroad -exit -no_init -threads 1 \
+	  scripts/scan_shift_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || \
+	  { tail -n 3 $(SCAN_DIR)/netlist.log; echo "scan shift: FAIL, no netlist from $(BUILD)/$(SCAN_STAGE).odb"; exit 1; }
+
+check-scan-shift: $(SCAN_DIR)/ptm_scan.v
+	@python3 scripts/scan_shift.py --netlist $< --report $(SCAN_REPORT) --dir $(SCAN_DIR)/run
+
+# flops 100 to 199 of chain 3 are cut out into a loop by swapping two SI connections
+check-scan-shift-selftest: $(SCAN_DIR)/ptm_scan.v
+	@python3 scripts/scan_shift_damage.py $< $(SCAN_REPORT) 3 $(SCAN_DIR)/selftest_damaged.v
+	@if python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/selftest_damaged.v --report $(SCAN_REPORT) \
+	  --dir $(SCAN_DIR)/selftest > $(SCAN_DIR)/selftest.log; then \
+	  echo "selftest: the check passed a broken chain"; exit 1; fi
+	@grep -q "^scan shift: FAIL chain 3 on clk" $(SCAN_DIR)/selftest.log || \
+	  { tail -n 20 $(SCAN_DIR)/selftest.log; echo "selftest: the simulation did not fail chain 3"; exit 1; }
+	@! grep "^scan shift: FAIL chain [0-24-8] " $(SCAN_DIR)/selftest.log || \
+	  { echo "selftest: an intact chain failed"; exit 1; }
+	@grep "^scan shift: FAIL" $(SCAN_DIR)/selftest.log
+	@echo "selftest: the check failed the broken chain 3 and no other, as it should"
+
+# counted on the placed database, or on the synthesized netlist before placement
+check-slvt:
+	@mkdir -p $(SLVT_DIR)
+	@rm -f $(SLVT_DIR)/ptm.v
+	@if [ -f $(BUILD)/$(SLVT_STAGE).odb ]; then \
+	  SLVT_DATABASE=$(BUILD)/$(SLVT_STAGE).odb SLVT_NETLIST=$(SLVT_DIR)/ptm.v openroad -exit -no_init -threads 1 \
+	    scripts/slvt_share.tcl > $(SLVT_DIR)/netlist.log 2>&1 || \
+	    { tail -n 3 $(SLVT_DIR)/netlist.log; echo "slvt share: FAIL, no netlist from $(BUILD)/$(SLVT_STAGE).odb"; exit 1; }; \
+	  echo "slvt share: counting $(BUILD)/$(SLVT_STAGE).odb"; \
+	  python3 scripts/slvt_share.py $(SLVT_DIR)/ptm.v; \
+	else \
+	  echo "slvt share: no $(BUILD)/$(SLVT_STAGE).odb, counting $(NETLIST)"; \
+	  python3 scripts/slvt_share.py $(NETLIST); \
+	fi
+
+check-slvt-selftest:
+	@mkdir -p $(SLVT_DIR)
+	@if python3 scripts/slvt_share.py tests/cases/slvt_40pct.v > $(SLVT_DIR)/selftest.log; then \
+	  cat $(SLVT_DIR)/selftest.log; echo "selftest: the check passed 40% SLVT"; exit 1; fi
+	@grep -q "^slvt share: FAIL 40.00% SLVT is above 32%" $(SLVT_DIR)/selftest.log || \
+	  { cat $(SLVT_DIR)/selftest.log; echo "selftest: the check did not fail on the share"; exit 1; }
+	@cat $(SLVT_DIR)/selftest.log
+	@python3 scripts/slvt_share.py tests/cases/slvt_32pct.v
+	@echo "selftest: the check failed 40% SLVT and passed 32%, as it should"
