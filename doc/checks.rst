@@ -1,0 +1,111 @@
+Project checks
+==============
+
+Sign-off measures most of the ptm block's targets. The scripts described here measure what it does not: the state of the control outputs after reset in four-state simulation, the shift path of every scan chain, and the share of SLVT cells. The starting utilization is held by the floorplan check, which is described in the floorplan document.
+
+Each check has a selftest that gives it a damaged input and passes only if the check fails on it for the right reason. A check that cannot run fails. A missing tool, file or chain report, a compilation error, a line of a log or report that it cannot parse, a run that stops early and a time-out all end in a failure, never in a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - measures
+     - limit
+     - command
+     - selftest
+   * - four-state reset
+     - the control outputs after reset, and through a frame and a read, in Icarus
+     - no unknown value from 4 ``clk`` edges after ``rst_n`` rises, readies low in reset
+     - ``make check-fourstate``, ``make check-fourstate-netlist``
+     - ``make check-fourstate-selftest``
+   * - scan shift
+     - a pattern shifted through each of the nine chains of the placed netlist
+     - each ``scan_out[N]`` gives the pattern after exactly the chain's length, with its inversion
+     - ``make check-scan-shift``
+     - ``make check-scan-shift-selftest``
+   * - SLVT share
+     - SLVT cells over all standard cells of the placed database
+     - at most 32%
+     - ``make check-slvt``
+     - ``make check-slvt-selftest``
+
+None of these targets runs a stage of the flow. They read what the flow has left in ``build/ptm`` and write under ``build/fourstate``, ``build/scan`` and ``build/slvt``.
+
+Four-state reset
+----------------
+
+The testbench ``tests/fourstate_tb.sv`` instantiates ``ptm`` with the kit's SRAM model and the kit's cell models, of which the RTL uses only the clock gate. The SRAM model ORs each write into the stored word and returns unknown data in every cycle in which it is not enabled, so a control path that depends on read data shows up as an unknown output. Every input is driven to a known value, and ``clk`` and ``hclk`` run at 909 ps and 2.5 ns. ``rst_n`` is held low for 12 ``clk`` cycles and released between edges. ``hresetn`` is held low for 4 ``hclk`` cycles and released after an edge.
+
+The following are checked in the middle of every cycle of their clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - outputs
+     - rule
+   * - from the 3rd ``clk`` edge until ``rst_n`` rises
+     - ``s_axis_tready``, ``rdN_req_ready``, ``rdN_rsp_valid``
+     - low
+   * - from the 4th ``clk`` edge after ``rst_n`` rises to the end
+     - ``s_axis_tready``, ``rdN_req_ready``, ``rdN_rsp_valid``, ``rdN_rsp_last``, ``rdN_rsp_error``
+     - 0 or 1
+   * - from the 1st ``hclk`` edge until ``hresetn`` rises
+     - ``hreadyout``, ``hrdata``
+     - high, zero
+   * - from ``hresetn`` rising to the end
+     - ``hreadyout``, ``hresp``, ``irq``, ``hrdata``
+     - 0 or 1 in every bit
+
+After the release the testbench waits for ``s_axis_tready``, writes ``WIDTH`` = 1, ``HEIGHT`` = 16 and ``CTRL.ENABLE``, reads ``STATUS`` until the set is applied, sends a frame of 16 one-beat lines and asks port 0 for the window at octave 0, column 0, tile row 0. The eight response rows must come with ``rd0_rsp_last`` on the eighth only and ``rd0_rsp_error`` low. ``IRQ_STATUS``, ``FRAME_COUNT``, ``ROWS_O0`` and ``GRANT_0`` are read at the end. A step that does not finish within 2,000 cycles fails, and so does an SRAM access with an unknown write enable or address.
+
+Icarus cannot compile the RTL's arrays of structures. The RTL is therefore elaborated by yosys (``read_slang``, ``proc``) into plain Verilog with the SRAM and clock gate left as instances, and that is simulated. An ``if`` on an unknown condition becomes a multiplexer whose output is unknown wherever the two values differ, so the elaborated form is no more optimistic than the RTL. ``check-fourstate-netlist`` runs the same testbench on the synthesized netlist, or on the netlist named by ``FOURSTATE_NETLIST``. The kit ships models for RVT only, so the run-time copies are renamed for LVT and SLVT. Every register output in the copies is delayed by 10 ps, because with zero-delay models a register behind a clock gate can otherwise take the new value of a register on the ungated clock at the same edge. Icarus also cannot parse the SRAM model's timing checks, so its copy leaves them out.
+
+The selftest removes the reset of ``request_full``, the register that keeps a read port's ready low while its request is held, from a copy of ``rtl/ptm_agu.sv``. It passes only if the check fails with ``rd0_req_ready`` unknown.
+
+Scan shift
+----------
+
+The check writes the netlist of ``build/ptm/3_place.odb`` (or of the stage named by ``SCAN_STAGE``) and reads the chain list from ``build/ptm/reports/scan_chains.rpt``. It first follows each chain in the netlist from ``scan_in[N]`` through each listed flop's ``SI`` and ``QN`` to ``scan_out[N]``, passing through the buffers and inverters that placement added, and counts the inversions. Each flop inverts, so a chain of L flops and I inverters inverts the data when L + I is odd.
+
+The testbench ``tests/scan_shift_tb.sv`` then holds ``test_mode`` and ``scan_en`` high and shifts with both clocks at 100 MHz for 256 cycles more than the longest chain. Each ``scan_in[N]`` is driven from a 16-bit LFSR with a seed of its own, so a chain one flop short or long, or two chains crossed, shows mismatches at once. Every ``scan_out[N]`` must equal its input of exactly L edges before, inverted as counted, in every cycle from the L-th on. On a failure the check names the chain and the latency at which the pattern actually comes out. The run takes about 7 minutes in Icarus.
+
+The selftest swaps the ``SI`` connections of flops 100 and 200 of chain 3 in a copy of the netlist, which cuts flops 100 to 199 out of the chain into a loop. It passes only if the simulation fails chain 3 and no other chain fails.
+
+SLVT share
+----------
+
+The check writes the netlist of ``build/ptm/3_place.odb`` (or of the stage named by ``SLVT_STAGE``), or counts the synthesized netlist when there is no such database. Every instance of an ASAP7 standard cell is counted by its flavour (names ending in ``_R``, ``_L`` or ``_SL``). Tap, filler and decap cells and the SRAMs are not counted, and an instance of any other master fails the check. The share is the SLVT count over all counted cells.
+
+The selftest counts ``tests/cases/slvt_40pct.v``, 4 SLVT cells of 10 beside six tap, filler and decap cells and an SRAM, which must fail, and ``tests/cases/slvt_32pct.v``, 8 of 25, which must pass.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - four-state reset
+     - RTL
+     - pass, ``s_axis_tready`` high 14 ``clk`` cycles after ``rst_n`` rises, 252 ``clk`` and 94 ``hclk`` cycles checked
+   * - four-state reset
+     - first synthesis, 68,814 cells
+     - pass, same figures
+   * - four-state selftest
+     - RTL without the reset of ``request_full``
+     - fails as required, ``rd0_req_ready`` unknown 14 cycles after release
+   * - scan shift
+     - trial placement, 15,985 scan flops
+     - pass, chains 0 to 7 of 1,947 or 1,948 flops and chain 8 of 407, no inverters between flops, 2,204 cycles in 419 s
+   * - scan shift selftest
+     - chain 3 with two ``SI`` swapped
+     - fails as required, chain 3's pattern comes out after 1,848 edges instead of 1,948
+   * - SLVT share
+     - trial placement
+     - 0 SLVT of 70,413 standard cells (18,491 LVT, 51,922 RVT), 0.00%
+   * - SLVT selftest
+     - 40% and 32% cases
+     - fails at 40.00% and passes at 32.00%, as required
