@@ -3,6 +3,8 @@ VT ?= LVT RVT
 PERIOD_PS := 909
 CORE_UTILIZATION := 46
 PLACE_DENSITY := 0.55
+HOLD_MARGIN_PS := 5
+GRT_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 FLOW_SDC := constraints/ptm_flow.sdc
 
 BUILD ?= build/ptm
@@ -26,17 +28,19 @@ export QT_QPA_PLATFORM := offscreen
 export BUILD_DIR := $(BUILD)
 export FLOW_VT := $(VT)
 export SYNTH_VT := $(VT)
-export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY FLOW_SDC NETLIST SYNTH_DIR TOP RTL_FILES RTL_INC RTL_DEFINES
+export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY HOLD_MARGIN_PS GRT_ADJUSTMENTS FLOW_SDC NETLIST SYNTH_DIR TOP RTL_FILES RTL_INC RTL_DEFINES
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGE := flow/stage.sh
 COMMON := flow/common.tcl
 TIMING := $(COMMON) $(FLOW_SDC) constraints/ptm_common.sdc
+TREE_SDC := constraints/ptm_flow_tree.sdc
+TREE_TIMING := $(TREE_SDC) $(TIMING)
 
-.PHONY: all synth floorplan pdn scan global_place scan_chains place ci-flow flow-rules \
+.PHONY: all synth floorplan pdn scan global_place scan_chains place cts grt route final gds signoff ci-flow flow-rules \
   check-floorplan check-floorplan-selftest model clean FORCE
 
-all: place
+all: gds
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -45,6 +49,11 @@ scan: $(STAMPS)/scan
 global_place: $(STAMPS)/global_place
 scan_chains: $(STAMPS)/scan_chains
 place: $(STAMPS)/place
+cts: $(STAMPS)/cts
+grt: $(STAMPS)/grt
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+gds: $(STAMPS)/gds
 
 $(STAMPS)/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no rtl files, $(DESIGN_JSON) is missing or empty"; exit 1; }
@@ -81,24 +90,72 @@ $(STAMPS)/place: $(STAMPS)/scan_chains FORCE
 	  $< flow/place.tcl $(TIMING) -- $(OPENROAD) flow/place.tcl
 	@grep "^placement:" $(LOGS)/place.log
 
-# ci: the flow through placement, held to its rules and the floorplan
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@$(STAGE) cts $@ $(LOGS)/cts.log "$(HOLD_MARGIN_PS) $(THREADS)" "$(BUILD)/4_cts.odb" \
+	  $< flow/cts.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/cts.tcl
+	@grep "^clock tree:" $(LOGS)/cts.log
+
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	@$(STAGE) grt $@ $(LOGS)/grt.log "$(GRT_ADJUSTMENTS) $(HOLD_MARGIN_PS) $(THREADS)" "$(BUILD)/5_1_grt.odb" \
+	  $< flow/grt.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/grt.tcl
+	@grep "^global route:" $(LOGS)/grt.log
+	@grep -A12 "Final congestion report" $(LOGS)/grt.log | grep "^Total" | tail -n 1
+
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	@$(STAGE) route $@ $(LOGS)/route.log "$(THREADS)" "$(BUILD)/5_2_route.odb $(BUILD)/5_3_fill.odb" \
+	  $< flow/route.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/route.tcl
+	@grep "^route:" $(LOGS)/route.log
+
+# the ECO round runs only when the extracted routed block misses setup or hold
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	@$(STAGE) final $@ $(LOGS)/final.log "$(HOLD_MARGIN_PS) $(THREADS)" \
+	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v" \
+	  $< flow/eco.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/eco.tcl
+	@grep "^eco:\|^final:" $(LOGS)/final.log
+
+# The technology file names its LEFs relative to the DEF's folder, so its run-time copy is
+# made for build/ptm. Without that the GDS loses its vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LYT := $(BUILD)/klayout.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(STAMPS)/gds: $(STAMPS)/final FORCE
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(LYT) --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(STAGE) gds $@ $(LOGS)/gds.log "$(VT)" "$(BUILD)/6_final.gds" \
+	  $< $(LYT) -- klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(LYT) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	@! grep "ERROR\|WARNING" $(LOGS)/gds.log | grep -v "fakeram.*GDS_ALLOW_EMPTY"
+
+# sign-off on the level just built, then the project's own checks
+SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_CHECKS ?= check-floorplan
+signoff: $(STAMPS)/gds
+	signoff run signoff/ptm.toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) $(SIGNOFF_CHECKS) CHECK_STAGE=6_final
+
+# ci: the flow through global placement and chain stitching, held to its rules and the floorplan
+CHECK_STAGE ?= 3_2_scan_chains
 ci-flow: flow-rules check-floorplan
 
-flow-rules: $(STAMPS)/place
-	@RULES_STAGE=3_place $(OPENROAD) flow/flow_rules.tcl > $(LOGS)/flow_rules.log 2>&1 || \
+flow-rules: $(STAMPS)/scan_chains
+	@RULES_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/flow_rules.tcl > $(LOGS)/flow_rules.log 2>&1 || \
 	  { grep -v "^\[INFO\|^\[WARNING STA-1" $(LOGS)/flow_rules.log | tail -n 40; echo "flow rules: broken"; exit 1; }
 	@grep "^flow rules:" $(LOGS)/flow_rules.log
 
-CHECK_STAGE ?= 3_place
-check-floorplan: $(STAMPS)/place
+check-floorplan: $(STAMPS)/scan_chains
 	@PLACED_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || \
 	  { grep "^check" $(LOGS)/check_floorplan.log; tail -n 5 $(LOGS)/check_floorplan.log; exit 1; }
 	@grep "^check" $(LOGS)/check_floorplan.log
 
 # the check must fail on a copy with a flipped bank, a macro and a cell in the keep-out and a
 # read-port pin on the south edge
-check-floorplan-selftest: $(STAMPS)/place
-	@PLACED_STAGE=3_place DAMAGED_STAGE=selftest_damaged $(OPENROAD) scripts/damage_floorplan.tcl > $(LOGS)/selftest_damage.log 2>&1 || \
+check-floorplan-selftest: $(STAMPS)/scan_chains
+	@PLACED_STAGE=$(CHECK_STAGE) DAMAGED_STAGE=selftest_damaged $(OPENROAD) scripts/damage_floorplan.tcl > $(LOGS)/selftest_damage.log 2>&1 || \
 	  { tail -n 20 $(LOGS)/selftest_damage.log; exit 1; }
 	@if PLACED_STAGE=selftest_damaged $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/selftest_check.log 2>&1; then \
 	  echo "selftest: the check passed a damaged floorplan"; exit 1; fi

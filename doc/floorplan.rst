@@ -212,7 +212,18 @@ Scan chains
 
 Every flop is a scan flop (SDFH) except the first stage of each synchronizer (six flops), so that no chain starts from a possibly metastable output. After global placement, the ``clk`` flops are cut into eight vertical slices of equal count from west to east, chains 0 to 7, and the ``hclk`` flops form chain 8. Clock-gated flops go with their root clock, because every clock gate is enabled in test mode. Each chain runs south along the west half of its slice and back north along the east half, from ``scan_in[N]`` to ``scan_out[N]`` on the north edge. The SDFH has only an inverted output, so every chain inverts at each flop. ``scan_out[N]``, tied low in the RTL, is driven by a buffer from the last flop of its chain. The chain list is written to ``build/ptm/reports/scan_chains.rpt``.
 
+Clock tree
+----------
+
+The ``clk`` and ``hclk`` trees are built of BUFx12 in the first threshold voltage (LVT), and the tree builder estimates clock wires with the resistance and capacitance of M5, on which most of the tree routes, in place of the platform's default of about 51 ohm/um. The 81 clock gates (``ptm_clock_gate``, ICGx1) are sinks of the tree and get a subtree each.
+
+The 18 SRAM clock pins are taken off the clock net before the tree is built and each is connected afterwards to the leaf net of the register nearest to it, so that a bank is clocked together with the write-data registers that feed it. Left on the net, the SRAMs would get a macro tree of their own that is balanced apart from the registers.
+
+The enable of an align entry gate (``gen_port[N].u_align.gen_entry[E]``) comes from ``rdN_rsp_ready`` through the queue's push logic. That input has 455 ps of its period outside, and the gate's clock pin is reached about 100 ps before its registers, so the enable missed the gate's setup by up to 126 ps after the tree. Each such gate gets two to four tree buffers (about 22 ps each) ahead of its clock pin. The delay is the setup miss plus one buffer, bounded by the setup slack of the gate's registers and by their hold slack plus two buffers. The registers behind the gate move later by the same amount, and the chains through them need hold buffers at their scan inputs.
+
+Timing is repaired after the tree with the flow constraints read again (``clock_tree_built`` set, so that the port delays count from the registers' mean clock arrival), setup first at the slow corner and then hold at both corners with a margin of 5 ps over the 8 ps of hold uncertainty.
+
 Checks
 ------
 
-``make check-floorplan`` holds the placed database and the flow's settings to this document: the starting utilization within one point of 46%, a 1.2:1 outline with the keep-out square at the southeast corner, nothing placed in the keep-out and no pin on its edges, every pin on its planned edge with the read ports in order, every macro in its planned orientation and column with pairs in one row, no signal layer above M7, and, once stitched, nine chains of one clock each with equal lengths on ``clk``, each reaching its ``scan_out`` and none ending on a synchronizer's first stage. ``make check-floorplan-selftest`` runs the same check on a copy with a bank turned the wrong way, a cell in the keep-out and a read-port pin on the south edge, and passes only if all three are reported.
+``make check-floorplan`` holds a database (by default the one after global placement and chain stitching, in continuous integration too, and the final one in ``make signoff``) and the flow's settings to this document: the starting utilization within one point of 46%, a 1.2:1 outline with the keep-out square at the southeast corner, nothing placed in the keep-out and no pin on its edges, every pin on its planned edge with the read ports in order, every macro in its planned orientation and column with pairs in one row, no signal layer above M7, and, once stitched, nine chains of one clock each with equal lengths on ``clk``, each reaching its ``scan_out`` and none ending on a synchronizer's first stage. ``make check-floorplan-selftest`` runs the same check on a copy with a bank turned the wrong way, a cell in the keep-out and a read-port pin on the south edge, and passes only if all three are reported.
