@@ -54,6 +54,8 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 | `python3 model/ptm_model.py --check` | reference model self-checks and the sweep's grant figures |
 | `make synth floorplan place` | synthesis, floorplan and placement of the base |
 | `make model` | Murphi models (outside CI) |
+| `make check-floorplan check-fourstate check-scan-shift check-slvt` | the project's own checks, each with a `-selftest` target that must see it fail (see `doc/checks.rst`) |
+| `make cts` | clock tree and repair on the placed base |
 | `make signoff` | all revisions from a clean checkout to GDS, then sign-off and the project's own checks |
 
 CI calls `.ci/run`. Build output goes to `build/`.
@@ -62,4 +64,4 @@ CI calls `.ci/run`. Build output goes to `build/`.
 
 Closed: the specification, interface and microarchitecture documents, the design review (R1 to R22), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%, mutants 29 of 30 and 19 of 20), the constraints of both modes, and the flow through placement with its floorplan check.
 
-Open: the clock tree, routing, GDS and the first full `signoff run`, the project's own scan-shift and four-state scripts, RTL freeze, and both ECO revisions. ECO A misses the grant limit in the reference model (5 of 8 against 7), so its guard rule needs more work before that revision is built.
+Open: routing, GDS and the first full `signoff run`, RTL freeze, and both ECO revisions. The clock tree stage runs, and its timing is not yet closed. The project's own scan-shift, four-state, SLVT and floorplan checks pass on the placed base (`doc/checks.rst`). ECO A misses the grant limit in the reference model (5 of 8 against 7), so its guard rule needs more work before that revision is built.
