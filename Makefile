@@ -106,11 +106,12 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	  $< flow/route.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/route.tcl
 	@grep "^route:" $(LOGS)/route.log
 
-# the ECO round runs only when the extracted routed block misses setup or hold
+# the ECO round runs only when the extracted routed block misses setup or hold, and ECO=0 skips it
+ECO ?= 1
 $(STAMPS)/final: $(STAMPS)/route FORCE
-	@$(STAGE) final $@ $(LOGS)/final.log "$(HOLD_MARGIN_PS) $(THREADS)" \
+	@$(STAGE) final $@ $(LOGS)/final.log "$(ECO) $(HOLD_MARGIN_PS) $(THREADS)" \
 	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v" \
-	  $< flow/eco.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/eco.tcl
+	  $< flow/eco.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) ECO=$(ECO) $(OPENROAD) flow/eco.tcl
 	@grep "^eco:\|^final:" $(LOGS)/final.log
 
 # The technology file names its LEFs relative to the DEF's folder, so its run-time copy is

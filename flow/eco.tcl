@@ -1,0 +1,121 @@
+source flow/common.tcl
+set reports $build/reports
+set rules $platform/rcx_patterns.rules
+
+load_stage 5_3_fill
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+
+# one extraction, read for each corner so that the fast corner gets its own annotation
+proc extract {name} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::build/$name.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+
+proc slacks {} {
+  return [list \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] min]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]]
+}
+
+extract 5_3_fill
+lassign [slacks] wns tns hold_ss hold_ff
+puts [format "eco: routed WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $wns $tns $hold_ss $hold_ff]
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/6_eco_setup_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/6_eco_hold_before.rpt
+
+if {$::env(ECO) && ($wns < 0 || $hold_ss < 0 || $hold_ff < 0)} {
+  set block [ord::get_db_block]
+
+  # cells as they stand, to find what the repair adds, resizes or moves
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 5
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 2
+  detailed_placement
+
+  # wires of every net on a changed cell are rerouted
+  set touched 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr touched
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $touched cells changed, [dict size $nets] nets rerouted"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+  set fillers {}
+  foreach tag $vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+
+# the router's patches are dropped by extraction, so the views are written first
+save_stage 6_final
+write_def $build/6_final.def
+set physical {}
+foreach tag $vt_tags {
+  lappend physical FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag TAPCELL_ASAP7_75t_$tag
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+extract 6_final
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/6_final_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/6_final_hold.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 >> $reports/6_final_hold.rpt
+report_clock_skew -setup -scenes ss > $reports/6_final_skew.rpt
+report_clock_skew -hold -scenes ff >> $reports/6_final_skew.rpt
+lassign [slacks] wns tns hold_ss hold_ff
+sta::redirect_string_begin
+report_design_area
+set area [sta::redirect_string_end]
+set cells 0
+set cell_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+append area [format "cells %d\ncell_area_um2 %.1f\n" $cells $cell_area]
+set file [open $reports/6_final_area.rpt w]
+puts -nonewline $file $area
+puts $file [format "wns_ss_ps %.1f\ntns_ss_ps %.1f\nhold_ss_ps %.1f\nhold_ff_ps %.1f" $wns $tns $hold_ss $hold_ff]
+close $file
+puts -nonewline $area
+puts [format "final: WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $wns $tns $hold_ss $hold_ff]
+
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/6_final.png
