@@ -144,9 +144,12 @@ CHECK_STAGE ?= 3_2_scan_chains
 ci-flow: flow-rules check-floorplan
 
 flow-rules: $(STAMPS)/scan_chains
-	@RULES_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/flow_rules.tcl > $(LOGS)/flow_rules.log 2>&1 || \
+	@RULES_STAGE=$(CHECK_STAGE) RULES_GRID=0 $(OPENROAD) flow/flow_rules.tcl > $(LOGS)/flow_rules.log 2>&1 || \
 	  { grep -v "^\[INFO\|^\[WARNING STA-1" $(LOGS)/flow_rules.log | tail -n 40; echo "flow rules: broken"; exit 1; }
 	@grep "^flow rules:" $(LOGS)/flow_rules.log
+	@RULES_STAGE=2_2_pdn RULES_TIMING=0 $(OPENROAD) flow/flow_rules.tcl > $(LOGS)/flow_rules_grid.log 2>&1 || \
+	  { grep -v "^\[INFO\|^\[WARNING STA-1" $(LOGS)/flow_rules_grid.log | tail -n 40; echo "flow rules: broken"; exit 1; }
+	@grep "^flow rules:" $(LOGS)/flow_rules_grid.log
 
 check-floorplan: $(STAMPS)/scan_chains
 	@PLACED_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || \

@@ -6,12 +6,14 @@ read_constraints
 set block [ord::get_db_block]
 set failures {}
 
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-set found [string trim [sta::redirect_string_end]]
-if {$found ne ""} {
-  puts $found
-  lappend failures "timing setup: [llength [split $found \n]] lines from check_setup"
+if {![info exists ::env(RULES_TIMING)] || $::env(RULES_TIMING)} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set found [string trim [sta::redirect_string_end]]
+  if {$found ne ""} {
+    puts $found
+    lappend failures "timing setup: [llength [split $found \n]] lines from check_setup"
+  }
 }
 
 set core [$block getCoreArea]
@@ -53,9 +55,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    lappend failures "grid $net: $message"
+# cells off their rows after global placement touch no rail, so the grid is judged on a
+# database whose cells are unplaced or legal
+if {![info exists ::env(RULES_GRID)] || $::env(RULES_GRID)} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      lappend failures "grid $net: $message"
+    }
   }
 }
 
