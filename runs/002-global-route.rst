@@ -41,3 +41,5 @@ Timing on the global routes was far worse than the placement estimate: WNS -453.
      - -200,003
      - 
      - 0
+
+At 06:38 UTC, 26 minutes into ``repair_timing -setup`` on the global-route parasitics, the repair had not yet printed a second progress line, so the global route stage had no database yet (``5_1_grt.odb``) and detailed routing had not started. Unchecked so far: hold after the global-route repair, the congestion picture, and everything after global routing.
