@@ -1,7 +1,7 @@
 P001: trial placement at 909 ps
 ===============================
 
-The first netlist was taken through floorplan, power grid, scan replacement, global placement, chain stitching and detailed placement (``make place``, THREADS = 8, RTL at 127ca48, flow at 5118c2e). The die is 246.888 x 205.740 um with a keep-out of 40.77 um at the southeast corner, and the starting utilization is 45.94%. After placement the instance area is 24,412 um2 (49%).
+The first netlist was taken through floorplan, power grid, scan replacement, global placement, chain stitching and detailed placement (``make place``, THREADS = 8, RTL at 127ca48, flow at c6b1a44). The die is 246.888 x 205.740 um with a keep-out of 40.77 um at the southeast corner, and the starting utilization is 45.94%. After placement the instance area is 24,412 um2 (49%).
 
 .. image:: images/ptm_place.png
    :width: 480

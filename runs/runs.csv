@@ -1,4 +1,10 @@
 run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_um2,cells,note
-000,2026-12-22,c6b1a44,3_place,-11.1,-80.0,-12.2,,,11772,70413,placement as handed over; hold is at FF before the tree
-001,2026-12-22,79e15a0,4_cts,-30.6,-553.6,-59.4,,,13406,,test_mode setup left out after the tree; align entry gates delayed; 14008 hold buffers
-002,2026-12-22,d46d1bb,5_1_grt (running),-335.0,-52110.8,-181.2,0,,,,global route with 0.25 on M2 to M7; setup repair on global-route parasitics still running at 06:38
+M001,2026-12-22,52d2cc7,model,,,,,,,,"sweep model: plan mapping 3 of 8 grants, octave 0 turned 8 of 8"
+S001,2026-12-22,127ca48,synthesis,,,,,,9445,68814,"first synthesis, HALO_COLS 4, 15,992 flops, LVT and RVT"
+S002,2026-12-22,127ca48,synthesis,,,,,,,65266,"trial at HALO_COLS 2, 14,400 flops"
+S003,2026-12-22,127ca48,synthesis,,,,,,,74228,"trial at HALO_COLS 8, 18,040 flops"
+P001,2026-12-22,c6b1a44,3_place,-11.1,-80.0,-12.2,,,11772,70413,"trial placement at SS with the flow SDC; hold at FF before the tree"
+I001,2026-12-22,c6b1a44,3_place,,,,,,11772,70413,"IR estimate on P001: VDD 1.17%, VSS 1.20% (typical, 20% activity, 3.5 mW a macro, bumps)"
+F001,2026-12-22,e57db28,function,,,,,,,,"signoff lock design bench coverage mutants: all pass, 29 of 30 and 19 of 20 mutants"
+C001,2026-12-22,79e15a0,4_cts,-30.6,-553.6,-59.4,,,13406,,test_mode setup left out after the tree; align entry gates delayed; 14008 hold buffers
+G001,2026-12-22,d46d1bb,5_1_grt (running),-335.0,-52110.8,-181.2,0,,,,global route with 0.25 on M2 to M7; setup repair on global-route parasitics still running at 06:38

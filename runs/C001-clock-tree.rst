@@ -1,4 +1,4 @@
-Run 001: clock tree
+C001: clock tree
 ===================
 
 The first tree was built on the placed database of RTL commit 127ca48 (WNS -11.1 ps, TNS -80 ps at SS). After the tree the flow constraints, read again with ``clock_tree_built`` set, showed WNS -220 ps over 2,231 endpoints. Two causes were found in the paths, and neither was the tree's insertion delay (424 to 545 ps at SS over the ungated registers).

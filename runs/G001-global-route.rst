@@ -1,7 +1,7 @@
-Run 002: global route
+G001: global route
 =====================
 
-Global routing ran on the tree database of run 001 (about 88,000 nets, 95,939 instances with taps) with signals on M2 to M7, clocks on M4 to M7, and the platform's capacity adjustment of 0.25 on every layer. It converged after ten extra iterations with no overflow on any layer, so the adjustments were left as they are:
+Global routing ran on the tree database of run C001 (about 88,000 nets, 95,939 instances with taps) with signals on M2 to M7, clocks on M4 to M7, and the platform's capacity adjustment of 0.25 on every layer. It converged after ten extra iterations with no overflow on any layer, so the adjustments were left as they are:
 
 ::
 

@@ -4,14 +4,14 @@ Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vi
 
 ![Placement of the ptm block](runs/images/ptm_place.png)
 
-The design is not signed off. The RTL is complete at full size and passes its testbench, coverage and mutants. The base has been synthesized and placed at 909 ps. Clock tree, routing, GDS and the full sign-off run have not yet been done. Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives.
+The design is not signed off. The RTL is complete at full size and passes its testbench, coverage and mutants. The base has been synthesized, placed and given its clock tree at 909 ps, and global routing runs without overflow. Detailed routing, GDS and the full sign-off run have not yet been done. Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives.
 
 ## Targets and results
 
 | target | value | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV | placed WNS -11.1 ps, TNS -80.0 ps (flow SDC, ideal clocks) | P001 |
-| hold | slow and fast corners | -12.2 ps at FF before repair (SRAM inputs) | P001 |
+| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV | placed WNS -11.1 ps (ideal clocks); after the clock tree -30.6 ps, TNS -553.6 ps (flow SDC, no extraction) | P001, C001 |
+| hold | slow and fast corners | after the clock tree and repair: -59.4 ps at FF | C001 |
 | register clock | 2.5 ns, asynchronous | not yet measured | |
 | scan shift | 100 MHz | not yet measured | |
 | port budgets | stream 364 ps, read ports 455 ps, AHB 1.1 ns | worst placed path is a read-port input, -11.1 ps | P001 |
