@@ -4,7 +4,10 @@ PERIOD_PS := 909
 CORE_UTILIZATION := 46
 PLACE_DENSITY := 0.55
 HOLD_MARGIN_PS := 5
-GRT_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Capacity held back from global routing. At 0.25 on every layer the router removed local
+# overflow by detours (1.5 times the placed wire length) and setup fell to -454 ps before repair,
+# at 0.1 it found no overflow and -73 ps.
+GRT_ADJUSTMENTS := M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 FLOW_SDC := constraints/ptm_flow.sdc
 
 BUILD ?= build/ptm

@@ -42,4 +42,49 @@ Timing on the global routes was far worse than the placement estimate: WNS -453.
      - 
      - 0
 
-At 06:38 UTC, 26 minutes into ``repair_timing -setup`` on the global-route parasitics, the repair had not yet printed a second progress line, so the global route stage had no database yet (``5_1_grt.odb``) and detailed routing had not started. Unchecked so far: hold after the global-route repair, the congestion picture, and everything after global routing.
+The repair took 42 minutes for setup (-273 ps, 1,465 endpoints left) and 20 more for hold, which stopped at its 3% buffer limit after 2,890 buffers (RSZ-0060) with 7,166 endpoints short at first. The stage ended at WNS -277.3 ps, TNS -173 ns at SS and hold -56.6 ps at FF, with 91,357 cells, so detailed routing was not started on it.
+
+The global routes of single nets showed the cause. A side session routed the tree database again and compared the routed length of the nets on the worst paths with their pins' bounding box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - HPWL (um)
+     - routed at 0.25 (um)
+     - routed at 0.1 (um)
+   * - ``_026865_`` (data, 1 load)
+     - 30.1
+     - 125.4
+     - 47.3
+   * - ``net9863`` (data, 16 loads)
+     - 89.0
+     - 257.1
+     - 140.8
+   * - ``clknet_6_27_0_clk_regs`` (tree, 10 loads)
+     - 64.1
+     - 191.0
+     - 83.8
+
+At 0.25 the router had overflow after its first pass and removed it in ten extra iterations by detours, on data and clock nets alike, which also spread the leaf arrivals and made the hold misses. At 0.1 on every layer it ran no extra iteration, and setup before repair was -73.4 ps (TNS -8.9 ns) and hold -60.1 ps, against -453.7 ps and -181.2 ps. The flow now uses 0.1 (run G002).
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustment
+     - WNS SS before repair (ps)
+     - TNS SS before repair (ns)
+     - hold before repair (ps)
+     - WNS SS after repair (ps)
+   * - 0.25 on M2 to M7
+     - -453.7
+     - 
+     - -181.2
+     - -277.3
+   * - 0.1 on M2 to M7
+     - -73.4
+     - -8.9
+     - -60.1
+     - see G002
+
+Unchecked: the congestion map of this run (the heat map was not populated in the saved picture) and the run's overflow after each incremental route.

@@ -7,4 +7,4 @@ P001,2026-12-22,c6b1a44,3_place,-11.1,-80.0,-12.2,,,11772,70413,"trial placement
 I001,2026-12-22,c6b1a44,3_place,,,,,,11772,70413,"IR estimate on P001: VDD 1.17%, VSS 1.20% (typical, 20% activity, 3.5 mW a macro, bumps)"
 F001,2026-12-22,e57db28,function,,,,,,,,"signoff lock design bench coverage mutants: all pass, 29 of 30 and 19 of 20 mutants"
 C001,2026-12-22,79e15a0,4_cts,-30.6,-553.6,-59.4,,,13406,,test_mode setup left out after the tree; align entry gates delayed; 14008 hold buffers
-G001,2026-12-22,d46d1bb,5_1_grt (running),-335.0,-52110.8,-181.2,0,,,,global route with 0.25 on M2 to M7; setup repair on global-route parasitics still running at 06:38
+G001,2026-12-22,d46d1bb,5_1_grt,-277.3,-173002.1,-56.6,0,,13452,91357,"global route with 0.25 on M2 to M7: detours cleared the overflow and cost 380 ps; not routed further"
