@@ -5,8 +5,8 @@ CORE_UTILIZATION := 46
 PLACE_DENSITY := 0.55
 HOLD_MARGIN_PS := 5
 # Capacity held back from global routing. At 0.25 on every layer the router removed local
-# overflow by detours (1.5 times the placed wire length) and setup fell to -454 ps before repair,
-# at 0.1 it found no overflow and -73 ps.
+# overflow by long detours (1,009,000 um in all, 1.5 times the placed wire length) and setup fell
+# to -454 ps before repair. At 0.1 the detours were shorter (923,000 um) and setup was -115 ps.
 GRT_ADJUSTMENTS := M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 FLOW_SDC := constraints/ptm_flow.sdc
 
@@ -135,12 +135,19 @@ $(STAMPS)/gds: $(STAMPS)/final FORCE
 	  -r $(FLOW_HOME)/util/def2stream.py
 	@! grep "ERROR\|WARNING" $(LOGS)/gds.log | grep -v "fakeram.*GDS_ALLOW_EMPTY"
 
-# sign-off on the level just built, then the project's own checks
+# sign-off on the level just built, then the project's own checks on the final database and
+# netlist, each with the selftest that must see it fail; every part runs even when one fails
 SIGNOFF_OUT ?= build/signoff_full
-SIGNOFF_CHECKS ?= check-floorplan
+SIGNOFF_CHECKS ?= check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
+  check-fourstate check-fourstate-netlist check-fourstate-selftest check-slvt check-slvt-selftest
+FINAL_CHECK_VARS := CHECK_STAGE=6_final SCAN_STAGE=6_final SLVT_STAGE=6_final FOURSTATE_NETLIST=$(BUILD)/6_final.v
 signoff: $(STAMPS)/gds
-	signoff run signoff/ptm.toml -j $(THREADS) --out $(SIGNOFF_OUT)
-	$(MAKE) $(SIGNOFF_CHECKS) CHECK_STAGE=6_final
+	@status=0; \
+	signoff run signoff/ptm.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # ci: the flow through global placement and chain stitching, held to its rules and the floorplan
 CHECK_STAGE ?= 3_2_scan_chains

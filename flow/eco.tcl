@@ -69,7 +69,7 @@ if {$::env(ECO) && ($wns < 0 || $hold_ss < 0 || $hold_ff < 0)} {
   }
   puts "eco: $touched cells changed, [dict size $nets] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $reports/6_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 
   set fillers {}
   foreach tag $vt_tags {

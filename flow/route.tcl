@@ -13,7 +13,7 @@ read_constraints
 set_parasitics
 
 file delete -force $reports/5_route_drc.rpt
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $reports/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $reports/5_route_drc.rpt]} {

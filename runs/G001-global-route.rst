@@ -66,7 +66,7 @@ The global routes of single nets showed the cause. A side session routed the tre
      - 191.0
      - 83.8
 
-At 0.25 the router had overflow after its first pass and removed it in ten extra iterations by detours, on data and clock nets alike, which also spread the leaf arrivals and made the hold misses. At 0.1 on every layer it ran no extra iteration, and setup before repair was -73.4 ps (TNS -8.9 ns) and hold -60.1 ps, against -453.7 ps and -181.2 ps. The flow now uses 0.1 (run G002).
+At 0.25 the router had overflow after its first pass and removed it in ten extra iterations by detours, on data and clock nets alike, which also spread the leaf arrivals and made the hold misses. At 0.1 on every layer the side session (without the pin access step of the flow) ran no extra iteration, and setup before repair was -73.4 ps (TNS -8.9 ns) and hold -60.1 ps, against -453.7 ps and -181.2 ps. The flow now uses 0.1 (run G002).
 
 .. list-table::
    :header-rows: 1
