@@ -106,7 +106,7 @@ $(STAMPS)/grt: $(STAMPS)/cts FORCE
 
 $(STAMPS)/route: $(STAMPS)/grt FORCE
 	@$(STAGE) route $@ $(LOGS)/route.log "$(THREADS)" "$(BUILD)/5_2_route.odb $(BUILD)/5_3_fill.odb" \
-	  $< flow/route.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/route.tcl
+	  $< flow/route.tcl flow/macro_snap.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/route.tcl
 	@grep "^route:" $(LOGS)/route.log
 
 # the ECO round runs only when the extracted routed block misses setup or hold, and ECO=0 skips it

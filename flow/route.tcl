@@ -8,6 +8,8 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 }
 
 load_stage 5_1_grt
+source flow/macro_snap.tcl
+snap_macros_to_m4
 set ::clock_tree_built 1
 read_constraints
 set_parasitics

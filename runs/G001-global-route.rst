@@ -44,7 +44,7 @@ Timing on the global routes was far worse than the placement estimate: WNS -453.
 
 The repair took 42 minutes for setup (-273 ps, 1,465 endpoints left) and 20 more for hold, which stopped at its 3% buffer limit after 2,890 buffers (RSZ-0060) with 7,166 endpoints short at first. The stage ended at WNS -277.3 ps, TNS -173 ns at SS and hold -56.6 ps at FF, with 91,357 cells, so detailed routing was not started on it.
 
-The global routes of single nets showed the cause. A side session routed the tree database again and compared the routed length of the nets on the worst paths with their pins' bounding box:
+The global routes of single nets showed the cause. A separate OpenROAD run routed the tree database again and compared the routed length of the nets on the worst paths with their pins' bounding box:
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The global routes of single nets showed the cause. A side session routed the tre
      - 191.0
      - 83.8
 
-At 0.25 the router had overflow after its first pass and removed it in ten extra iterations by detours, on data and clock nets alike, which also spread the leaf arrivals and made the hold misses. At 0.1 on every layer the side session (without the pin access step of the flow) ran no extra iteration, and setup before repair was -73.4 ps (TNS -8.9 ns) and hold -60.1 ps, against -453.7 ps and -181.2 ps. The flow now uses 0.1 (run G002).
+At 0.25 the router had overflow after its first pass and removed it in ten extra iterations by detours, on data and clock nets alike, which also spread the leaf arrivals and made the hold misses. At 0.1 on every layer that run (without the pin access step of the flow) needed no extra iteration, and setup before repair was -73.4 ps (TNS -8.9 ns) and hold -60.1 ps, against -453.7 ps and -181.2 ps. The flow now uses 0.1 (run G002).
 
 .. list-table::
    :header-rows: 1
