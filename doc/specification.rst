@@ -519,12 +519,24 @@ The self-checking top-level testbench (``tb/ptm_tb.sv``) is written from the int
 
 A port counts as granted in a cycle when all of its banks are granted, and the figures are taken over all cycles after each port's first pass. The testbench gives grant_rate_pct 100.00, grant_min_of_8 8 and input_rate_pct 99.98 (run F001).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 127ca48: the files under ``rtl/`` and the parameters in ``design.json`` are unchanged since then (commit 2f37409 set ``HALO_COLS`` back to the value of 4 that 127ca48 has). The frozen netlist has 68,814 cells and 18 SRAM macros after synthesis, of them 62,168 logic cells and 15,992 flip-flops, with 9,445 um2 of cell area (run S001). The starting utilization of 46%, as Outline defines it, gives a die of 246.888 x 205.740 um, a core of 244.296 x 203.580 um and a keep-out of 40.77 um at the southeast corner; the floorplan script measures 45.94%. These are the outline and pin sides that the integration document gives to the SoC top.
+
+From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason. The ECO revisions are built from this RTL and netlist.
+
+Two weaknesses of the frozen RTL are known and are carried by the flow, not changed in the RTL:
+
+- The clock-gate enable of each alignment entry (``push`` in ``gen_port[N].u_align``) depends combinationally on ``rdN_rsp_ready`` through the output-free test. The port budget of 455 ps then leaves too little for the gate's setup, so the clock tree stage delays those gates' clocks by two to four tree buffers (run C001). The registers behind them are clocked up to 77 ps after the mean arrival at SS, and their scan inputs need hold buffers.
+- The read-port request inputs reach ``gen_port[N].u_agu.limits`` in the cycle they arrive. With the port budget counted from the mean clock arrival, these are the longest port paths at every stage (runs P001, C001, G002) and are closed by repair and the ECO stage.
+
 Sign-off
 ~~~~~~~~
 
 Sign-off is the installed command ``signoff``, configured in ``signoff/ptm.toml`` for the base and with the locked limits of ``signoff/ptm.limits.toml``. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics and 5% OCV, port budgets and skew at the port registers, slew, capacitance and fanout, placement, routing, the power grid, static IR drop, DRC and LVS. The project writes no copy, wrapper or test of these checks.
 
-CI runs ``signoff run signoff/ptm.toml --only lock,design,bench`` on every landing, with mutants from the first landing whose testbench passes and coverage from RTL freeze on. It also runs the flow through global placement and ``signoff run --early`` on the placed database. ``make signoff`` rebuilds the base and both ECO revisions from a clean checkout to GDS and runs the command and the project's own scripts. The design is signed off when one such run gives SIGNOFF PASS for every revision and those scripts pass. Until then each miss stands in ``signoff/pending`` with its figure.
+CI runs ``signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants`` on every landing. It also runs the flow through global placement and ``signoff run --early`` on the placed database. ``make signoff`` rebuilds the base from a clean checkout to GDS and runs the command and the project's own scripts on it; the ECO revisions join it when they are built. The design is signed off when one such run gives SIGNOFF PASS for every revision and those scripts pass. Until then each miss stands in ``signoff/pending`` with its figure.
 
 The project's own scripts cover what the command does not measure:
 

@@ -8,3 +8,4 @@ I001,2026-12-22,c6b1a44,3_place,,,,,,11772,70413,"IR estimate on P001: VDD 1.17%
 F001,2026-12-22,e57db28,function,,,,,,,,"signoff lock design bench coverage mutants: all pass, 29 of 30 and 19 of 20 mutants"
 C001,2026-12-22,79e15a0,4_cts,-30.6,-553.6,-59.4,,,13406,,test_mode setup left out after the tree; align entry gates delayed; 14008 hold buffers
 G001,2026-12-22,d46d1bb,5_1_grt,-277.3,-173002.1,-56.6,0,,13452,91357,"global route with 0.25 on M2 to M7: detours cleared the overflow and cost 380 ps; not routed further"
+G002,2026-12-22,e3b4cef,5_1_grt,-55.2,-3588.6,1.9,0,,13341,90151,"global route with 0.1 on M2 to M7: no overflow, hold met at SS and FF, 269 setup endpoints left"

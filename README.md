@@ -4,17 +4,17 @@ Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vi
 
 ![Placement of the ptm block](runs/images/ptm_place.png)
 
-The design is not signed off. The RTL is complete at full size and passes its testbench, coverage and mutants. The base has been synthesized, placed and given its clock tree at 909 ps, and global routing runs without overflow. Detailed routing, GDS and the full sign-off run have not yet been done. Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives.
+The design is not signed off. The RTL is complete at full size and passes its testbench, coverage and mutants. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). The base has been synthesized, placed, given its clock tree at 909 ps and globally routed without overflow (WNS -55.2 ps at SS, hold met at SS and FF, run G002). Detailed routing converged to 13 violations before it was stopped, and GDS and the full sign-off run have not yet been done. Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives.
 
 ## Targets and results
 
 | target | value | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV | placed WNS -11.1 ps (ideal clocks); after the clock tree -30.6 ps, TNS -553.6 ps (flow SDC, no extraction) | P001, C001 |
-| hold | slow and fast corners | after the clock tree and repair: -59.4 ps at FF | C001 |
+| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV | placed WNS -11.1 ps (ideal clocks); after the clock tree -30.6 ps; after global route and repair -55.2 ps, TNS -3,588.6 ps (flow SDC, no extraction) | P001, C001, G002 |
+| hold | slow and fast corners | after global route and repair: 8.4 ps at SS, 1.9 ps at FF (flow SDC, no extraction) | G002 |
 | register clock | 2.5 ns, asynchronous | not yet measured | |
 | scan shift | 100 MHz | not yet measured | |
-| port budgets | stream 364 ps, read ports 455 ps, AHB 1.1 ns | worst placed path is a read-port input, -11.1 ps | P001 |
+| port budgets | stream 364 ps, read ports 455 ps, AHB 1.1 ns | worst path after global route is a read-port input into port 3's address generator, -55.2 ps; port registers from -32.8 to +76.9 ps of the mean clock arrival at SS | G002 |
 | grant rate, sustained sweep | each port at least 7 of every 8 cycles | 100.00%, 8 of 8 (input taken at 99.98% of half its peak rate) | F001 |
 | request to first data | at most 9 cycles | 8 | F001 |
 | window and parent | 8 cycles | 8 | F001 |
@@ -64,4 +64,4 @@ CI calls `.ci/run`. Build output goes to `build/`.
 
 Closed: the specification, interface and microarchitecture documents, the design review (R1 to R22), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%, mutants 29 of 30 and 19 of 20), the constraints of both modes, and the flow through placement with its floorplan check.
 
-Open: routing, GDS and the first full `signoff run`, RTL freeze, and both ECO revisions. The clock tree stage runs, and its timing is not yet closed. The project's own scan-shift, four-state, SLVT and floorplan checks pass on the placed base (`doc/checks.rst`). ECO A misses the grant limit in the reference model (5 of 8 against 7), so its guard rule needs more work before that revision is built.
+Open: detailed routing, the ECO stage, GDS and the first full `signoff run`, and both ECO revisions. The route stage moves each macro up by 24 nm so that its M4 pins lie on the tracks (the router stopped on 34 off-track pins without it). Timing is not yet closed: after global route 269 setup endpoints miss, worst -55.2 ps. `make signoff` runs the project's own checks on the final database after the command. The project's own scan-shift, four-state, SLVT and floorplan checks pass on the placed base (`doc/checks.rst`). ECO A misses the grant limit in the reference model (5 of 8 against 7), so its guard rule needs more work before that revision is built.
