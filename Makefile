@@ -4,6 +4,10 @@ PERIOD_PS := 909
 CORE_UTILIZATION := 46
 PLACE_DENSITY := 0.55
 HOLD_MARGIN_PS := 5
+# the routed block's repair (final stage) only: see flow/eco.tcl
+SETUP_MARGIN_PS := 8
+# Vt that the final stage's repair may also use (SLVT share at most 32%)
+ECO_VT := SLVT
 # Capacity held back from global routing. At 0.25 on every layer the router removed local
 # overflow by long detours (1,009,000 um in all, 1.5 times the placed wire length) and setup fell
 # to -454 ps before repair. At 0.1 the detours were shorter (923,000 um) and setup was -115 ps.
@@ -31,7 +35,7 @@ export QT_QPA_PLATFORM := offscreen
 export BUILD_DIR := $(BUILD)
 export FLOW_VT := $(VT)
 export SYNTH_VT := $(VT)
-export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY HOLD_MARGIN_PS GRT_ADJUSTMENTS FLOW_SDC NETLIST SYNTH_DIR TOP RTL_FILES RTL_INC RTL_DEFINES
+export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY HOLD_MARGIN_PS SETUP_MARGIN_PS GRT_ADJUSTMENTS FLOW_SDC NETLIST SYNTH_DIR TOP RTL_FILES RTL_INC RTL_DEFINES
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGE := flow/stage.sh
@@ -114,9 +118,9 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 # make signoff rebuilds the signed-off views of run V004.
 ECO ?= 0
 $(STAMPS)/final: $(STAMPS)/route FORCE
-	@$(STAGE) final $@ $(LOGS)/final.log "$(ECO) $(HOLD_MARGIN_PS) $(GRT_ADJUSTMENTS) $(THREADS)" \
+	@$(STAGE) final $@ $(LOGS)/final.log "$(ECO) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(ECO_VT) $(GRT_ADJUSTMENTS) $(THREADS)" \
 	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v" \
-	  $< flow/eco.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) ECO=$(ECO) $(OPENROAD) flow/eco.tcl
+	  $< flow/eco.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) ECO=$(ECO) FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/eco.tcl
 	@grep "^eco:\|^final:" $(LOGS)/final.log
 
 # The technology file names its LEFs relative to the DEF's folder, so its run-time copy is
@@ -124,14 +128,14 @@ $(STAMPS)/final: $(STAMPS)/route FORCE
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LYT := $(BUILD)/klayout.lyt
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach vt,$(VT) $(ECO_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+CELL_GDS := $(foreach vt,$(VT) $(ECO_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
 $(STAMPS)/gds: $(STAMPS)/final FORCE
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(LYT) --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
-	@GDS_ALLOW_EMPTY='fakeram.*' $(STAGE) gds $@ $(LOGS)/gds.log "$(VT)" "$(BUILD)/6_final.gds" \
+	@GDS_ALLOW_EMPTY='fakeram.*' $(STAGE) gds $@ $(LOGS)/gds.log "$(VT) $(ECO_VT)" "$(BUILD)/6_final.gds" \
 	  $< $(LYT) -- klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file= -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(LYT) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
@@ -144,7 +148,7 @@ SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS ?= check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
   check-fourstate check-fourstate-netlist check-fourstate-selftest check-slvt check-slvt-selftest
-FINAL_CHECK_VARS := CHECK_STAGE=6_final SCAN_STAGE=6_final SLVT_STAGE=6_final FOURSTATE_NETLIST=$(BUILD)/6_final.v
+FINAL_CHECK_VARS := FLOW_VT="$(VT) $(ECO_VT)" CHECK_STAGE=6_final SCAN_STAGE=6_final SLVT_STAGE=6_final FOURSTATE_NETLIST=$(BUILD)/6_final.v
 signoff: $(STAMPS)/gds
 	@status=0; \
 	signoff run signoff/ptm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -201,7 +205,7 @@ VIEWS := $(BUILD)/views
 views: $(STAMPS)/gds
 	@mkdir -p $(VIEWS)
 	@for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
+	  VIEW_CORNER=$$corner FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	  grep "^views:" $(LOGS)/views_$$corner.log; \
 	done

@@ -3,6 +3,16 @@ set reports $build/reports
 set rules $platform/rcx_patterns.rules
 
 load_stage 5_3_fill
+# A threshold voltage that the routed database was built without (ECO_VT, SLVT) joins it here:
+# read_db drops the views read before it and marks their Liberty cells dont-use.
+foreach tag $vt_tags {
+  set lib asap7sc7p5t_28_${tag}_1x_220121a
+  if {[[ord::get_db] findLib $lib] eq "NULL"} {
+    read_lef -library $platform/lef/$lib.lef
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_$tag]
+    set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */DFFL* */DFFASR* */DHL* */DLL*}]
+  }
+}
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -63,19 +73,31 @@ if {$repair} {
   global_route -start_incremental
   # slew first: sign-off found 140 pins over the 320 ps limit at SS on the unrepaired routed block
   repair_design
-  repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 5
+  # The setup misses are read-port request inputs into u_agu.limits: seven gates behind a
+  # 455 ps input budget, which resizing alone left 12.4 ps short (run R004). SLVT cells (the
+  # ECO_VT of the Makefile) are read in for this round, so that the repair can swap their Vt.
+  # Sign-off read setup 6.2 ps worse than this stage's own timing of the same database (runs
+  # R003 and V004), hence the margin.
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 2
-  # only new and resized cells move: the others are locked while the placement is legalized
+  # only new and resized cells move: the others are locked while the placement is legalized,
+  # and the moving ones keep a site free at each side, so that they close no pin of a
+  # neighbour to the router
   set locked {}
+  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
         [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend moving $name
     }
   }
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -96,17 +118,87 @@ if {$repair} {
       }
     }
   }
+  # The earlier round stopped in its detailed route on two pins of unchanged registers without
+  # an access point (DRT-1231, run R004); a net whose wire is destroyed gets its access again.
+  # So the nets of every cell within two sites of a changed one in its row are rerouted too.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.108 * $dbu)}]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set changed_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ([dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
+  }
+  set neighbours 0
+  foreach changed $changed_boxes {
+    lassign $changed y x0 x1
+    foreach entry [dict get $rows $y] {
+      lassign $entry a0 a1 other
+      if {$a1 >= $x0 - $reach && $a0 <= $x1 + $reach && !($a0 == $x0 && $a1 == $x1)} {
+        incr neighbours
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: $touched cells changed, [dict size $nets] nets rerouted"
+  puts "eco: $touched cells changed, $neighbours cells beside them, [dict size $nets] nets rerouted"
   # the global route only guides the detailed router here, so congestion is left to it
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
-
+  # Should the router still stop on a pin without an access point, the nets on the pins that it
+  # names lose their wires and it runs again, twice at most; the log of each try is kept.
+  for {set try 1} {1} {incr try} {
+    set log $reports/6_eco_droute_$try.log
+    utl::teeFileBegin $log
+    set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set file [open $log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$try >= 3 || $pins eq {}} {
+      error "eco: detailed route failed on try $try: $message"
+    }
+    set renets {}
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $pin in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend renets [$net getName]
+    }
+    puts "eco: detailed route try $try stopped on [expr {[llength $pins] / 2}] pins without access point, nets [join $renets {, }] rerouted"
+  }
 }
 if {$::env(ECO)} {
   set fillers {}
