@@ -118,43 +118,14 @@ if {$repair} {
       }
     }
   }
-  # The earlier round stopped in its detailed route on two pins of unchanged registers without
-  # an access point (DRT-1231, run R004); a net whose wire is destroyed gets its access again.
-  # So the nets of every cell within two sites of a changed one in its row are rerouted too.
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(0.108 * $dbu)}]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set changed_boxes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || ([dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box yMin] [$box xMin] [$box xMax]]
-  }
-  set neighbours 0
-  foreach changed $changed_boxes {
-    lassign $changed y x0 x1
-    foreach entry [dict get $rows $y] {
-      lassign $entry a0 a1 other
-      if {$a1 >= $x0 - $reach && $a0 <= $x1 + $reach && !($a0 == $x0 && $a1 == $x1)} {
-        incr neighbours
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
+  # An incremental detailed route stopped twice on the D pins of two unchanged registers beside
+  # new cells (DRT-1231: no access point inside the router's window), also after their nets'
+  # wires were removed and it was run again (runs R004 and R005). Every signal net's wire is
+  # therefore removed and the detailed router routes the block again on the global route's
+  # guides, with the pin access of the new placement throughout.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
     }
   }
   foreach net [dict values $nets] {
@@ -163,42 +134,10 @@ if {$repair} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: $touched cells changed, $neighbours cells beside them, [dict size $nets] nets rerouted"
+  puts "eco: $touched cells changed, [dict size $nets] nets rerouted"
   # the global route only guides the detailed router here, so congestion is left to it
   global_route -end_incremental -allow_congestion
-  # Should the router still stop on a pin without an access point, the nets on the pins that it
-  # names lose their wires and it runs again, twice at most; the log of each try is kept.
-  for {set try 1} {1} {incr try} {
-    set log $reports/6_eco_droute_$try.log
-    utl::teeFileBegin $log
-    set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 30 -verbose 1} message]
-    utl::teeFileEnd
-    if {!$failed} {
-      break
-    }
-    set file [open $log]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$try >= 3 || $pins eq {}} {
-      error "eco: detailed route failed on try $try: $message"
-    }
-    set renets {}
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        error "eco: no pin $pin in the database"
-      }
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend renets [$net getName]
-    }
-    puts "eco: detailed route try $try stopped on [expr {[llength $pins] / 2}] pins without access point, nets [join $renets {, }] rerouted"
-  }
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 30 -verbose 1
 }
 if {$::env(ECO)} {
   set fillers {}
