@@ -20,3 +20,4 @@ G004,2026-12-23,48219b5,5_1_grt,-7.9,-52.5,1.5,0,,13034,88495,"macro gap 0.480 u
 R003,2026-12-23,48219b5,6_final,-21.4,-173.9,-8.8,0,0,13034,88495,"detailed route on G004: 0 violations; final stage without repair (ECO=1 stopped on EST-0104); flow extraction"
 V004,2026-12-23,4cc3406,signoff,-27.6,-751,-8.8,,0,13034,88495,"full sign-off on R003: 23 pass; routing, DRC, LVS, IR (VDD 1.84%, VSS 2.21%) and port skew pass; setup SS, hold all corners, slew SS pending"
 R004,2026-12-23,e58ea56,6_final (stopped),,,,,1029,,,"ECO repair on R003: 32 slew, 2 setup and 183 hold buffers, 529 cells; detailed route stopped in its third pass on DRT-1231 (two untouched pins without access)"
+R005,2026-12-23,c1eba05,6_final (stopped),,,,,1169,,,"ECO repair with SLVT on R003: 59 Vt swaps (setup +8.5 ps own), 184 hold buffers (+5.0 ps), 571 cells; incremental detailed route stopped in its third pass on DRT-1231, the pins of R004"
