@@ -113,10 +113,9 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 	  $< flow/route.tcl flow/macro_snap.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) $(OPENROAD) flow/route.tcl
 	@grep "^route:" $(LOGS)/route.log
 
-# With ECO=1 the final stage repairs a routed block that misses setup or hold and routes again.
-# That round stops in its detailed route so far (run R004), so the default skips it and
-# make signoff rebuilds the signed-off views of run V004.
-ECO ?= 0
+# With ECO=1 (the default) the final stage repairs a routed block that misses setup or hold and
+# routes every signal net again (run R006); ECO=0 keeps the route stage's wiring.
+ECO ?= 1
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	@$(STAGE) final $@ $(LOGS)/final.log "$(ECO) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(ECO_VT) $(GRT_ADJUSTMENTS) $(THREADS)" \
 	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v" \

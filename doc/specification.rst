@@ -529,7 +529,7 @@ From freeze on, an RTL change needs a reason from a report, a review finding or 
 Two weaknesses of the frozen RTL are known and are carried by the flow, not changed in the RTL:
 
 - The clock-gate enable of each alignment entry (``push`` in ``gen_port[N].u_align``) depends combinationally on ``rdN_rsp_ready`` through the output-free test. The port budget of 455 ps then leaves too little for the gate's setup, so the clock tree stage delays those gates' clocks by two to four tree buffers (run C001). The registers behind them are clocked up to 77 ps after the mean arrival at SS, and their scan inputs need hold buffers.
-- The read-port request inputs reach ``gen_port[N].u_agu.limits`` in the cycle they arrive. With the port budget counted from the mean clock arrival, these are the longest port paths at every stage (runs P001, C001, G002, G004). Repair has not closed them yet: at sign-off they miss by 27.6 ps at SS (run V004), and the ECO stage is meant to close them.
+- The read-port request inputs reach ``gen_port[N].u_agu.limits`` in the cycle they arrive. With the port budget counted from the mean clock arrival, these are the longest port paths at every stage (runs P001, C001, G002, G004). Repair has not closed them yet: at sign-off they missed by 27.6 ps at SS before the ECO stage's repair (run V004) and by 14.6 ps after it, which swapped 59 cells on them to SLVT (run V005).
 
 Sign-off
 ~~~~~~~~

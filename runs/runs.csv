@@ -21,3 +21,5 @@ R003,2026-12-23,48219b5,6_final,-21.4,-173.9,-8.8,0,0,13034,88495,"detailed rout
 V004,2026-12-23,4cc3406,signoff,-27.6,-751,-8.8,,0,13034,88495,"full sign-off on R003: 23 pass; routing, DRC, LVS, IR (VDD 1.84%, VSS 2.21%) and port skew pass; setup SS, hold all corners, slew SS pending"
 R004,2026-12-23,e58ea56,6_final (stopped),,,,,1029,,,"ECO repair on R003: 32 slew, 2 setup and 183 hold buffers, 529 cells; detailed route stopped in its third pass on DRT-1231 (two untouched pins without access)"
 R005,2026-12-23,c1eba05,6_final (stopped),,,,,1169,,,"ECO repair with SLVT on R003: 59 Vt swaps (setup +8.5 ps own), 184 hold buffers (+5.0 ps), 571 cells; incremental detailed route stopped in its third pass on DRT-1231, the pins of R004"
+R006,2026-12-23,cb2a1e4,6_final,2.4,0.0,-2.2,,0,13074,89003,"ECO repair of R005, then every signal net routed again on the global route guides: 0 violations in 82 min; port reference pin picked before the extraction (17 ps optimistic on inputs)"
+V005,2026-12-23,cb2a1e4,signoff,-14.6,-103,-2.2,,0,13074,89003,"full sign-off on R006: 26 pass; setup SS -14.6 ps (43), hold FF -2.2 ps (3), slew SS 7 pins pending; hold SS and TT now pass"

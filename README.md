@@ -2,33 +2,33 @@
 
 Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vision SoC. It stores a luma stripe up to 960 pixels wide as four octaves in sixteen SRAM banks and serves 8x8 windows, each with its parent window, to four feature engines, implemented flat in ASAP7 at 1.1 GHz with two functional ECO revisions.
 
-![Routed ptm block, run R003](runs/images/ptm_final.png)
+![Routed ptm block after the ECO stage, run R006](runs/images/ptm_final.png)
 
-The design is not signed off. The base has been taken from the frozen RTL through scan, clock tree, global and detailed routing, fill, the final stage and GDS, and the latest full sign-off run in both modes (V004) passes 23 checks, DRC, LVS, routing and IR drop among them. Its misses are hold by 5.8 to 8.8 ps at every corner, setup by 27.6 ps at SS and slew at SS, each a row of `signoff/pending` with its figure. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner are in `runs/V004-paths.txt`.
+The design is not signed off. The base has been taken from the frozen RTL through scan, clock tree, global and detailed routing, fill, the final stage with its ECO repair and GDS, and the latest full sign-off run in both modes (V005) passes 26 checks, DRC, LVS, routing and IR drop among them. Its misses are setup by 14.6 ps at SS, hold by 2.2 ps at FF and slew at SS (7 pins), each a row of `signoff/pending` with its figure. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner are in `runs/V005-paths.txt`.
 
 ## Targets and results
 
-Timing is the sign-off's, on the routed block with its own extraction, 5% derates and the specification's uncertainty (run V004, final stage without ECO repair). Figures that involve the SRAM rest on its typical-only timing and power views and are estimates.
+Timing is the sign-off's, on the routed block with its own extraction, 5% derates and the specification's uncertainty (run V005, on the final stage's ECO repair R006). Figures that involve the SRAM rest on its typical-only timing and power views and are estimates.
 
 | target | value | measured | run |
 |---|---|---|---|
-| core clock, func setup | 909 ps at SS 0.63 V 100 C, 5% OCV | SS -27.6 ps (90 of 33,375 endpoints, TNS -0.751 ns); TT +86.6 ps; FF +146.4 ps | V004 |
-| hold, func | every corner | SS -5.8 ps (9 endpoints); TT -6.5 ps (8); FF -8.8 ps (107) | V004 |
-| scan shift, shift mode | 10 ns | setup SS +416.1 ps, TT +544.8 ps, FF +616.9 ps; hold as in func | V004 |
-| register clock | 2.5 ns, asynchronous | timed in func with `clk`; port registers of `hclk` within 10.7 ps of the mean at SS (at most 125 ps) | V004 |
-| output budgets, func | stream 364 ps, read ports 455 ps, AHB and `irq` 1.1 ns | output setup SS +57.1 ps (worst `rd0_req_ready`), output hold FF +37.8 ps | V004 |
-| input budgets, func | as above | inputs are timed in setup/func: the read-port requests are the worst setup paths at SS (-27.6 ps), TT (+86.6 ps) and FF (+146.4 ps) | V004 |
-| port registers against the mean clock arrival | 5% of 909 ps (45.45 ps) | `clk` SS 35.9 ps, TT 27.5 ps, FF 23.2 ps | V004 |
-| clock-pin slew | 60 ps | 56.9 ps at TT | V004 |
-| slew | 320 ps | 84 pins over at SS (worst 406.3 ps); TT and FF pass | V004 |
-| grant rate, sustained sweep | each port at least 7 of every 8 cycles | 100.00%, 8 of 8 (input taken at 99.98% of half its peak rate) | V004 |
-| request to first data | at most 9 cycles | 8 | V004 |
-| window and parent | 8 cycles | 8 | V004 |
-| cells | at most 100,000 (the planned 50,000 is corrected to 68,814 at synthesis) | 68,814 after synthesis; 88,495 in the final netlist, fill and taps aside | V004, R003 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | V004 |
-| starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V004 |
-| static IR drop | at most 3% per rail | VDD 1.84%, VSS 2.21% (at the southwest line memory), at 164.5 mW on the workload | V004 |
-| routing and DRC | no marker | routing, DRC and LVS pass | V004 |
+| core clock, func setup | 909 ps at SS 0.63 V 100 C, 5% OCV | SS -14.6 ps (43 of 33,375 endpoints, TNS -0.103 ns); TT +102.7 ps; FF +161.2 ps | V005 |
+| hold, func | every corner | SS +7.6 ps; TT +7.3 ps; FF -2.2 ps (3 endpoints) | V005 |
+| scan shift, shift mode | 10 ns | setup SS +416.9 ps, TT +544.4 ps, FF +617.1 ps; hold as in func | V005 |
+| register clock | 2.5 ns, asynchronous | timed in func with `clk`; port registers of `hclk` within 11.1 ps of the mean at SS (at most 125 ps) | V005 |
+| output budgets, func | stream 364 ps, read ports 455 ps, AHB and `irq` 1.1 ns | output setup SS +59.3 ps (worst `rd0_req_ready`), output hold FF +37.8 ps | V005 |
+| input budgets, func | as above | inputs are timed in setup/func: the read-port requests are the worst setup paths at SS (-14.6 ps), TT (+102.7 ps) and FF (+161.2 ps) | V005 |
+| port registers against the mean clock arrival | 5% of 909 ps (45.45 ps) | `clk` SS 35.9 ps, TT 27.5 ps, FF 23.2 ps | V005 |
+| clock-pin slew | 60 ps | 56.9 ps at TT | V005 |
+| slew | 320 ps | 7 pins over at SS (worst 328.8 ps, scan enable); TT and FF pass | V005 |
+| grant rate, sustained sweep | each port at least 7 of every 8 cycles | 100.00%, 8 of 8 (input taken at 99.98% of half its peak rate) | V005 |
+| request to first data | at most 9 cycles | 8 | V005 |
+| window and parent | 8 cycles | 8 | V005 |
+| cells | at most 100,000 (the planned 50,000 is corrected to 68,814 at synthesis) | 68,814 after synthesis; 89,003 in the final netlist, fill and taps aside | V005, R006 |
+| SLVT share | at most 32% of cells | 0.07% (60 of 89,003, from the ECO stage's repair) | V005 |
+| starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V005 |
+| static IR drop | at most 3% per rail | VDD 1.84%, VSS 2.21% (at the southwest line memory), at 164.6 mW on the workload | V005 |
+| routing and DRC | no marker | routing, DRC and LVS pass | V005 |
 | ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | not yet built; the model gives ECO A 5 grants in the worst 8 cycles | M001 |
 
 ## Documents
@@ -64,7 +64,7 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 | `make model` | Murphi models (outside CI) |
 | `make check-floorplan check-fourstate check-scan-shift check-slvt` | the project's own checks, each with a `-selftest` target that must see it fail (see `doc/checks.rst`) |
 | `make cts` | clock tree and repair on the placed base |
-| `make grt route final gds` | global route, detailed route and fill, the final stage (`ECO=1` adds its repair round) and GDS |
+| `make grt route final gds` | global route, detailed route and fill, the final stage (its ECO repair round on by default, `ECO=0` leaves it out) and GDS |
 | `make images power-sources` | the routed picture for the run records, and the sign-off's supply feed points (both generated and committed) |
 | `python3 scripts/path_excerpts.py build/signoff_full` | worst setup and hold path of each mode and corner of a sign-off run |
 | `make signoff` | the base from a clean checkout to GDS, then sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
@@ -76,10 +76,10 @@ CI calls `.ci/run`. Build output goes to `build/`.
 
 Closed: the specification, interface and microarchitecture documents, the design review (R1 to R22), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%, mutants 29 of 30 and 20 of 20), the constraints of both modes, and the flow from synthesis to GDS (`make gds`) with the hand-off views (`make views`).
 
-Signed off: nothing yet. The full sign-off run V004 passes 23 checks, routing, DRC, LVS and the IR drop of both rails among them, and misses setup at SS (-27.6 ps), hold at every corner (-5.8 ps at SS, -6.5 ps at TT, -8.8 ps at FF, on scan connections between bank registers) and slew at SS (84 pins), each a row of `signoff/pending`. The ECO round of the final stage (`make final ECO=1`, off by default) repairs slew, setup and hold on the route stage's extraction and reroutes what changed; its first full run (R004) repaired 21 slew nets, setup to -12.4 ps and hold to +5 ps on its own timing, then stopped in detailed routing on two untouched pins without an access point (DRT-1231), so V004 was made with `ECO=0`. The level is flat, so no flat-timing script across a hierarchy is needed.
+Signed off: nothing yet. The full sign-off run V005 passes 26 checks, routing, DRC, LVS and the IR drop of both rails among them, and misses setup at SS (-14.6 ps on the read-port request inputs into the address generators' limits), hold at FF (-2.2 ps on three align entry registers) and slew at SS (7 scan-enable pins, worst 328.8 ps), each a row of `signoff/pending`. The final stage's ECO round (`make final`, `ECO=1` by default) repairs slew, setup (with SLVT cells) and hold on the route stage's extraction, then routes every signal net again on the global route's guides (R006, 82 minutes): the incremental detailed route stopped twice on two register pins without an access point (DRT-1231, R004 and R005). The level is flat, so no flat-timing script across a hierarchy is needed.
 
-Known weaknesses: one mutant survives (bank 7's read flag reset to 1 makes the bank capture one word in the cycle after reset, seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low, where the interface defines nothing), and no test covers it. The `drc` check ran the deck on 105 of the die's 525 windows.
+Known weaknesses: the ECO round of R006 picked the port delays' reference pin before reading the extraction, so it read the input paths 17 ps better than sign-off did. One mutant survives (bank 7's read flag reset to 1 makes the bank capture one word in the cycle after reset, seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low, where the interface defines nothing), and no test covers it. The `drc` check ran the deck on 105 of the die's 525 windows.
 
-Open: the ECO repair of the routed block and both ECO revisions. ECO A misses the grant limit in the reference model (5 of 8 against 7), so its guard rule needs more work before that revision is built.
+Open: the last setup, hold and slew misses of the base, and both ECO revisions. ECO A misses the grant limit in the reference model (5 of 8 against 7), so its guard rule needs more work before that revision is built.
 
 `make signoff` must be run with the same `THREADS` (8) and `ECO` as the stages it reuses: both are part of each stage's stamp, and another value rebuilds from that stage.
