@@ -6,6 +6,7 @@ PLACE_DENSITY := 0.55
 HOLD_MARGIN_PS := 5
 # the routed block's repair (final stage) only: see flow/eco.tcl
 SETUP_MARGIN_PS := 8
+ECO_HOLD_MARGIN_PS := 10
 # Vt that the final stage's repair may also use (SLVT share at most 32%)
 ECO_VT := SLVT
 # Capacity held back from global routing. At 0.25 on every layer the router removed local
@@ -35,7 +36,7 @@ export QT_QPA_PLATFORM := offscreen
 export BUILD_DIR := $(BUILD)
 export FLOW_VT := $(VT)
 export SYNTH_VT := $(VT)
-export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY HOLD_MARGIN_PS SETUP_MARGIN_PS GRT_ADJUSTMENTS FLOW_SDC NETLIST SYNTH_DIR TOP RTL_FILES RTL_INC RTL_DEFINES
+export THREADS PERIOD_PS CORE_UTILIZATION PLACE_DENSITY HOLD_MARGIN_PS SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS GRT_ADJUSTMENTS FLOW_SDC NETLIST SYNTH_DIR TOP RTL_FILES RTL_INC RTL_DEFINES
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAGE := flow/stage.sh
@@ -117,7 +118,7 @@ $(STAMPS)/route: $(STAMPS)/grt FORCE
 # routes every signal net again (run R006); ECO=0 keeps the route stage's wiring.
 ECO ?= 1
 $(STAMPS)/final: $(STAMPS)/route FORCE
-	@$(STAGE) final $@ $(LOGS)/final.log "$(ECO) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(ECO_VT) $(GRT_ADJUSTMENTS) $(THREADS)" \
+	@$(STAGE) final $@ $(LOGS)/final.log "$(ECO) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_VT) $(GRT_ADJUSTMENTS) $(THREADS)" \
 	  "$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v" \
 	  $< flow/eco.tcl $(TREE_TIMING) -- env FLOW_SDC=$(TREE_SDC) ECO=$(ECO) FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/eco.tcl
 	@grep "^eco:\|^final:" $(LOGS)/final.log

@@ -54,6 +54,11 @@ if {$::env(ECO)} {
   foreach corner {ss ff} {
     read_spef -corner $corner $build/5_3_fill.spef
   }
+  # The input and output delays count from the pin nearest the registers' mean clock arrival,
+  # which the constraints pick when they are read. Read before the extraction, they took a pin
+  # 17 ps earlier than sign-off's, and the stage read setup 17 ps better than sign-off on the
+  # read-port inputs (runs R006 and V005); they are read again on the extraction.
+  read_constraints
   lassign [slacks] wns tns hold_ss hold_ff
   puts [format "eco: extracted WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $wns $tns $hold_ss $hold_ff]
   report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/6_eco_setup_before.rpt
@@ -72,14 +77,18 @@ if {$repair} {
 
   global_route -start_incremental
   # slew first: sign-off found 140 pins over the 320 ps limit at SS on the unrepaired routed block
-  repair_design
+  # sign-off found 7 scan-enable pins up to 8.8 ps over the 320 ps limit at SS after a repair
+  # without margin (run V005)
+  repair_design -slew_margin 5
   # The setup misses are read-port request inputs into u_agu.limits: seven gates behind a
   # 455 ps input budget, which resizing alone left 12.4 ps short (run R004). SLVT cells (the
   # ECO_VT of the Makefile) are read in for this round, so that the repair can swap their Vt.
   # Sign-off read setup 6.2 ps worse than this stage's own timing of the same database (runs
   # R003 and V004), hence the margin.
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 2
+  # With the 5 ps margin of the earlier stages, rerouting the block (clock nets too) left three
+  # align entry registers 2.2 ps short at FF (runs R006 and V005).
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 2
   # only new and resized cells move: the others are locked while the placement is legalized,
   # and the moving ones keep a site free at each side, so that they close no pin of a
   # neighbour to the router
@@ -159,6 +168,8 @@ foreach tag $vt_tags {
 write_verilog -remove_cells $physical $build/6_final.v
 
 extract 6_final
+# the port delays' reference pin is picked again on the extraction, as sign-off picks it
+read_constraints
 report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/6_final_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/6_final_hold.rpt
 report_checks -path_delay min -scenes ss -group_path_count 5 >> $reports/6_final_hold.rpt
