@@ -23,3 +23,5 @@ R004,2026-12-23,e58ea56,6_final (stopped),,,,,1029,,,"ECO repair on R003: 32 sle
 R005,2026-12-23,c1eba05,6_final (stopped),,,,,1169,,,"ECO repair with SLVT on R003: 59 Vt swaps (setup +8.5 ps own), 184 hold buffers (+5.0 ps), 571 cells; incremental detailed route stopped in its third pass on DRT-1231, the pins of R004"
 R006,2026-12-23,cb2a1e4,6_final,2.4,0.0,-2.2,,0,13074,89003,"ECO repair of R005, then every signal net routed again on the global route guides: 0 violations in 82 min; port reference pin picked before the extraction (17 ps optimistic on inputs)"
 V005,2026-12-23,cb2a1e4,signoff,-14.6,-103,-2.2,,0,13074,89003,"full sign-off on R006: 26 pass; setup SS -14.6 ps (43), hold FF -2.2 ps (3), slew SS 7 pins pending; hold SS and TT now pass"
+R007,2026-12-23,8846d01,6_final,-0.8,-1.1,2.7,,0,13266,91593,"ECO repair on the extraction's port reference pin, slew margin 5%, hold margin 10 ps: 3,255 cells, every signal net routed again, 0 violations in 81 min"
+V006,2026-12-23,8846d01,signoff,0.5,0,2.7,,0,13266,91593,"full sign-off on R007: 26 pass; setup and hold pass at every corner in both modes; slew SS 5 pins (worst 331.1 ps) pending"

@@ -4,16 +4,16 @@ ptm-base,bench_grant_min_of_8,8
 ptm-base,bench_grant_rate_pct,100
 ptm-base,bench_input_rate_pct,99.98
 ptm-base,bench_window_cycles,8
-ptm-base,cell_area_um2,13074.4
+ptm-base,cell_area_um2,13266.3
 ptm-base,core_area_um2,49733.8
 ptm-base,die_area_um2,50794.7
 ptm-base,excepted_endpoints,1440
 ptm-base,exceptions,17
-ptm-base,hold_slack_ns,-0.002173
+ptm-base,hold_slack_ns,0.002732
 ptm-base,max_delays_ns,0.909
 ptm-base,period_ns,0.909
-ptm-base,power_mw,164.575
-ptm-base,setup_slack_ns,-0.014627
+ptm-base,power_mw,164.767
+ptm-base,setup_slack_ns,0.000468
 ptm-base,synth_cells,68814
 ptm-base,timed_endpoints,67900
-ptm-base,wire_length_um,767069
+ptm-base,wire_length_um,769332

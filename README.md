@@ -2,9 +2,9 @@
 
 Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vision SoC. It stores a luma stripe up to 960 pixels wide as four octaves in sixteen SRAM banks and serves 8x8 windows, each with its parent window, to four feature engines, implemented flat in ASAP7 at 1.1 GHz with two functional ECO revisions.
 
-![Routed ptm block after the ECO stage, run R006](runs/images/ptm_final.png)
+![Routed ptm block after the ECO stage, run R007](runs/images/ptm_final.png)
 
-The design is not signed off. The base has been taken from the frozen RTL through scan, clock tree, global and detailed routing, fill, the final stage with its ECO repair and GDS, and the latest full sign-off run in both modes (V005) passes 26 checks, DRC, LVS, routing and IR drop among them. Its misses are setup by 14.6 ps at SS, hold by 2.2 ps at FF and slew at SS (7 pins), each a row of `signoff/pending` with its figure. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner are in `runs/V005-paths.txt`.
+The design is not signed off. The base has been taken from the frozen RTL through scan, clock tree, global and detailed routing, fill, the final stage with its ECO repair and GDS, and the latest full sign-off run in both modes (V006) passes 26 checks, DRC, LVS, routing and IR drop among them, and meets setup and hold at every corner in both modes (setup +0.5 ps at SS). Its one miss is slew at SS (5 pins, worst 331.1 ps), the row of `signoff/pending`. The targets table below still gives the figures of V005; V006's are in `runs/V006-full-signoff.rst`. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner are in `runs/V005-paths.txt`.
 
 ## Targets and results
 
@@ -76,7 +76,7 @@ CI calls `.ci/run`. Build output goes to `build/`.
 
 Closed: the specification, interface and microarchitecture documents, the design review (R1 to R22), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%, mutants 29 of 30 and 20 of 20), the constraints of both modes, and the flow from synthesis to GDS (`make gds`) with the hand-off views (`make views`).
 
-Signed off: nothing yet. The full sign-off run V005 passes 26 checks, routing, DRC, LVS and the IR drop of both rails among them, and misses setup at SS (-14.6 ps on the read-port request inputs into the address generators' limits), hold at FF (-2.2 ps on three align entry registers) and slew at SS (7 scan-enable pins, worst 328.8 ps), each a row of `signoff/pending`. The final stage's ECO round (`make final`, `ECO=1` by default) repairs slew, setup (with SLVT cells) and hold on the route stage's extraction, then routes every signal net again on the global route's guides (R006, 82 minutes): the incremental detailed route stopped twice on two register pins without an access point (DRT-1231, R004 and R005). The level is flat, so no flat-timing script across a hierarchy is needed.
+Signed off: nothing yet. Run V006 (on R007, whose ECO round reads its constraints on the extraction and repairs with slew and hold margins) leaves only the slew row open. The full sign-off run V005 passes 26 checks, routing, DRC, LVS and the IR drop of both rails among them, and misses setup at SS (-14.6 ps on the read-port request inputs into the address generators' limits), hold at FF (-2.2 ps on three align entry registers) and slew at SS (7 scan-enable pins, worst 328.8 ps), each a row of `signoff/pending`. The final stage's ECO round (`make final`, `ECO=1` by default) repairs slew, setup (with SLVT cells) and hold on the route stage's extraction, then routes every signal net again on the global route's guides (R006, 82 minutes): the incremental detailed route stopped twice on two register pins without an access point (DRT-1231, R004 and R005). The level is flat, so no flat-timing script across a hierarchy is needed.
 
 Known weaknesses: the ECO round of R006 picked the port delays' reference pin before reading the extraction, so it read the input paths 17 ps better than sign-off did. One mutant survives (bank 7's read flag reset to 1 makes the bank capture one word in the cycle after reset, seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low, where the interface defines nothing), and no test covers it. The `drc` check ran the deck on 105 of the die's 525 windows.
 
