@@ -255,10 +255,12 @@ proc gated_sinks {gate} {
   return $sinks
 }
 
-# Clock gates whose enable comes late from a port (the align entries' push) get their clock later
-# by a chain of tree buffers, and their registers with it. The chain covers the enable's miss
-# but stays within the registers' outgoing setup slack, and within their incoming hold slack
-# plus two buffers, so that hold repair behind the gate stays small.
+# Clock gates whose enable misses setup get their clock later by a chain of tree buffers, and
+# their registers with it. The chain covers the enable's miss but stays within the registers'
+# outgoing setup slack, and within their incoming hold slack plus two buffers, so that hold
+# repair behind the gate stays small. Since the alignment entries' gate enables come from
+# registers (RTL freeze, change after freeze), no gate misses here and the step inserts nothing
+# (run R009's log lists no gate); it stays as a guard for a later RTL change.
 proc delay_late_gates {buffer step limit} {
   set block [ord::get_db_block]
   set count 0
