@@ -51,7 +51,7 @@ TIMING := $(COMMON) $(FLOW_SDC) constraints/ptm_common.sdc
 TREE_SDC := constraints/ptm_flow_tree.sdc
 TREE_TIMING := $(TREE_SDC) $(TIMING)
 
-.PHONY: images views power-sources all synth floorplan pdn scan global_place scan_chains place cts grt route final gds signoff ci-flow flow-rules \
+.PHONY: images views power-sources all synth floorplan pdn scan global_place scan_chains place cts grt route final gds signoff signoff-base ci-flow flow-rules \
   check-floorplan check-floorplan-selftest model clean FORCE
 
 all: gds
@@ -138,14 +138,23 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 CELL_GDS := $(foreach vt,$(VT) $(ECO_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-$(STAMPS)/gds: $(STAMPS)/final FORCE
+define stream_gds
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(LYT) --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
-	@GDS_ALLOW_EMPTY='fakeram.*' $(STAGE) gds $@ $(LOGS)/gds.log "$(VT) $(ECO_VT)" "$(BUILD)/6_final.gds" \
-	  $< $(LYT) -- klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(CELL_GDS)" \
+	@GDS_ALLOW_EMPTY='fakeram.*' $(STAGE) gds $(STAMPS)/gds $(LOGS)/gds.log "$(VT) $(ECO_VT)" "$(BUILD)/6_final.gds" \
+	  $(GDS_FROM) $(LYT) -- klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/6_final.def -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file= -rd out_file=$(BUILD)/6_final.gds -rd tech_file=$(LYT) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py
 	@! grep "ERROR\|WARNING" $(LOGS)/gds.log | grep -v "fakeram.*GDS_ALLOW_EMPTY"
+endef
+
+GDS_FROM ?= $(STAMPS)/final
+$(STAMPS)/gds: $(STAMPS)/final FORCE
+	$(stream_gds)
+
+# a revision's stream, from the layout that its own stage wrote into BUILD
+revision-gds:
+	$(stream_gds)
 
 # sign-off on the level just built, then the project's own checks on the final database and
 # netlist, each with the selftest that must see it fail; every part runs even when one fails
@@ -155,11 +164,68 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS ?= check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
   check-fourstate check-fourstate-netlist check-fourstate-selftest check-slvt check-slvt-selftest
 FINAL_CHECK_VARS := FLOW_VT="$(VT) $(ECO_VT)" CHECK_STAGE=6_final SCAN_STAGE=6_final SCAN_REPORT=$(BUILD)/reports/4_scan_chains.rpt SLVT_STAGE=6_final FOURSTATE_NETLIST=$(BUILD)/6_final.v
-signoff: $(STAMPS)/gds
+signoff-base: $(STAMPS)/gds
 	@status=0; \
 	signoff run signoff/ptm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS) || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# the base, then each revision; every part runs even when one fails
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
+	done; \
+	exit $$status
+
+# ECO revisions. Each is a copy of the project with its patch from eco/ applied (build/REVISION),
+# whose own build/ptm holds the patched RTL's synthesis and the layout that starts from the base's
+# final database. The base's files stay as they are. The revisions' routes run one after another.
+REVISIONS := eco_a eco_b
+revision_build = build/$(1)/build/ptm
+REVISION_CHECKS ?= check-floorplan check-scan-shift check-fourstate check-fourstate-netlist check-slvt \
+  check-macros check-macros-selftest
+
+.PHONY: signoff-base revisions $(addprefix revision-,$(REVISIONS)) $(addprefix signoff-,$(REVISIONS)) $(addprefix views-,$(REVISIONS)) \
+  revision-gds revision-views
+revisions: $(addprefix revision-,$(REVISIONS))
+
+$(addprefix revision-,$(REVISIONS)): revision-%: $(STAMPS)/gds
+	@eco/apply.sh $* build/$*
+	@mkdir -p $(call revision_build,$*)/reports $(call revision_build,$*)/logs
+	@$(MAKE) --no-print-directory -C build/$* synth BUILD=build/ptm THREADS=$(THREADS)
+	@$(STAGE) $*-patch $(call revision_build,$*)/stamps/patch $(call revision_build,$*)/logs/patch.log "$(THREADS)" \
+	  "$(call revision_build,$*)/eco/changes.txt" \
+	  $(BUILD)/6_final.v $(call revision_build,$*)/synth/ptm.v scripts/eco_patch.py -- \
+	  python3 scripts/eco_patch.py patch $(ECO_PATCH_ARGS) --base $(BUILD)/6_final.v \
+	  --new $(call revision_build,$*)/synth/ptm.v --out $(call revision_build,$*)/eco
+	@grep "^eco:\|^simulation:" $(call revision_build,$*)/logs/patch.log
+	@cp $(BUILD)/6_final.odb $(call revision_build,$*)/start.odb
+	@cp $(BUILD)/6_final.def $(call revision_build,$*)/start.def
+	@$(STAGE) $*-layout $(call revision_build,$*)/stamps/revision $(call revision_build,$*)/logs/revision.log \
+	  "$(HOLD_MARGIN_PS) $(ROUTED_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_VT) $(THREADS)" \
+	  "$(call revision_build,$*)/6_final.odb $(call revision_build,$*)/6_final.def $(call revision_build,$*)/6_final.v" \
+	  $(call revision_build,$*)/stamps/patch $(STAMPS)/gds flow/revision.tcl $(TREE_TIMING) -- \
+	  env FLOW_SDC=$(TREE_SDC) BASE_BUILD=$(BUILD) CHANGES=$(call revision_build,$*)/eco/changes.txt \
+	  BUILD_DIR=$(call revision_build,$*) FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/revision.tcl
+	@grep "^revision:" $(call revision_build,$*)/logs/revision.log
+	@$(MAKE) --no-print-directory revision-gds BUILD=$(call revision_build,$*) GDS_FROM=$(call revision_build,$*)/stamps/revision
+
+# A revision is signed off inside its copy, against its patched RTL and testbench, with the
+# [frozen] table of signoff/revision_REVISION.toml. Its figures are recorded in the base's
+# runs/signoff.csv beside the base's.
+$(addprefix signoff-,$(REVISIONS)): signoff-%: revision-%
+	@status=0; \
+	cp runs/signoff.csv build/$*/runs/signoff.csv 2>/dev/null || { mkdir -p build/$*/runs && cp runs/signoff.csv build/$*/runs/; }; \
+	(cd build/$* && signoff run signoff/ptm.toml -D variant=$* -j $(THREADS) --out build/signoff_$* $(SIGNOFF_ARGS)) || status=1; \
+	case "$(SIGNOFF_ARGS)" in *--record*) cp build/$*/runs/signoff.csv runs/signoff.csv;; esac; \
+	for check in $(REVISION_CHECKS); do \
+	  echo "== $* $$check"; \
+	  $(MAKE) --no-print-directory -C build/$* -o build/ptm/stamps/scan_chains $$check BUILD=build/ptm $(FINAL_CHECK_VARS) || \
+	    { echo "$* $$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -208,18 +274,48 @@ images:
 # hand-off views of the final block: abstract, a timing model a corner (each in a session of its
 # own), netlist, GDS, parasitics and the constraints of both modes
 VIEWS := $(BUILD)/views
-views: $(STAMPS)/gds
+define make_views
 	@mkdir -p $(VIEWS)
 	@for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || \
 	    { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	  grep "^views:" $(LOGS)/views_$$corner.log; \
+	  for mode in func shift; do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/view_timing.tcl \
+	      > $(LOGS)/views_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	    grep "^views:" $(LOGS)/views_$${mode}_$$corner.log; \
+	  done; \
 	done
 	@cp $(BUILD)/6_final.v $(VIEWS)/ptm.v
 	@cp $(BUILD)/6_final.gds $(VIEWS)/ptm.gds
 	@cp $(BUILD)/6_final.spef $(VIEWS)/ptm.spef
 	@cp constraints/ptm_func.sdc constraints/ptm_shift.sdc constraints/ptm_common.sdc $(VIEWS)/
 	@ls $(VIEWS)
+endef
+
+views: $(STAMPS)/gds
+	$(make_views)
+
+# each revision's views, in its own build folder
+revision-views:
+	$(make_views)
+
+$(addprefix views-,$(REVISIONS)): views-%: revision-%
+	@$(MAKE) --no-print-directory revision-views BUILD=$(call revision_build,$*)
+
+# a revision's macros keep the start database's places, status and orientation
+check-macros:
+	@python3 scripts/check_macros.py $(BUILD)/start.def $(BUILD)/6_final.def
+
+# the first macro of the revision's DEF is moved by one database unit
+check-macros-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@awk '!done && / fakeram_256x64 .*\+ (FIXED|PLACED) \( / { sub(/\( [0-9-]+ /, "( 1 "); done = 1 } { print }' \
+	  $(BUILD)/6_final.def > $(BUILD)/selftest/macros_moved.def
+	@! cmp -s $(BUILD)/6_final.def $(BUILD)/selftest/macros_moved.def || { echo "selftest: no macro was moved"; exit 1; }
+	@if python3 scripts/check_macros.py $(BUILD)/start.def $(BUILD)/selftest/macros_moved.def; then \
+	  echo "selftest: the check passed a moved macro"; exit 1; fi
+	@echo "selftest: the check failed the moved macro, as it should"
 
 model:
 	$(MAKE) -C model

@@ -76,7 +76,7 @@ The block's clock insertion delay to its port registers is not yet measured. It 
 Outline, pins and keep-out
 --------------------------
 
-The outline is a 1.2:1 rectangle, wider east to west, fixed at RTL freeze. The planned outline is 221.346 x 184.41 um, and the frozen one comes from the same derivation (see Floorplan in the specification). The views describe the unrotated block. A mirrored instance moves its pin sides and keep-out with it.
+The outline is a 1.2:1 rectangle, wider east to west, fixed at RTL freeze: a die of 246.888 x 205.740 um with a core of 244.296 x 203.580 um (see RTL freeze in the specification). It is the same for the base and both ECO revisions. The views describe the unrotated block. A mirrored instance moves its pin sides and keep-out with it.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +92,12 @@ The outline is a 1.2:1 rectangle, wider east to west, fixed at RTL freeze. The p
    * - south
      - none
 
-A square keep-out at the southeast corner, with a side of one fifth of the block height (36.99 um in the planned outline), holds the SoC's thermal sensor. The block places no cells, macros or pins in it and routes no signal over it on M1 to M7. Its M8 and M9 supply straps continue across it. The SoC places the sensor there and reaches it from the south or east edge of the block.
+A square keep-out at the southeast corner, with a side of one fifth of the block height (40.77 um), holds the SoC's thermal sensor. The block places no cells, macros or pins in it and routes no signal over it on M1 to M7. Its M8 and M9 supply straps continue across it. The SoC places the sensor there and reaches it from the south or east edge of the block.
 
 Power
 -----
 
-The supply enters at the SoC's bumps, 16 um pads on a 40 um pitch for each rail, and each pad feeds the block's M9 straps beneath it. The pads must lie over those straps, whose positions are in the block's LEF. Over the planned outline that gives at least 20 pads on each rail. The eighteen macros draw 63 mW at full activity (100 mA at 0.63 V), and the power of the cells is not yet measured.
+The supply enters at the SoC's bumps, 16 um pads on a 40 um pitch for each rail, and each pad feeds the block's M9 straps beneath it. The pads must lie over those straps, whose positions are in the block's LEF. With the bump grid that the block's drop analysis assumes (VDD pads centred at (20 + 40i, 20 + 40j) um and VSS pads at (40 + 40i, 40 + 40j) um from the die's lower left corner), the outline holds 30 VDD and 20 VSS pads. The eighteen macros draw 63 mW at full activity (100 mA at 0.63 V), and the power of the cells is not yet measured.
 
 Static IR drops of the SoC and of the block add. The block holds its drop within 3% of the supply on each rail, counted from the pads above it to its cells, and the SoC keeps the drop of its package, bumps and pads within the rest of its own tolerance. If the SoC feeds the block from its own grid instead of from pads directly above it, the block's analysis no longer applies, and the drop is computed again with the SoC's feed points.
 

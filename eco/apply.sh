@@ -10,7 +10,7 @@ revision=$1
 out=$2
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 patch_file=$root/eco/$revision.patch
-items=(rtl tb model tests constraints signoff doc design.json)
+items=(rtl tb model tests constraints signoff doc design.json Makefile flow scripts)
 
 if [ ! -f "$patch_file" ]; then
   echo "apply: FAIL, no patch eco/$revision.patch" >&2

@@ -1,4 +1,4 @@
-include = ["signoff/ptm.limits.toml", "signoff/ptm.sources.toml"]
+include = ["signoff/ptm.limits.toml", "signoff/ptm.sources.toml", "signoff/revision_$variant.toml"]
 name = "ptm-$variant"
 design = "design.json"
 patience = 3

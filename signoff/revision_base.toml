@@ -1,0 +1,1 @@
+# the base is built from RTL and has no start database
