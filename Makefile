@@ -185,6 +185,8 @@ signoff:
 # whose own build/ptm holds the patched RTL's synthesis and the layout that starts from the base's
 # final database. The base's files stay as they are. The revisions' routes run one after another.
 REVISIONS := eco_a eco_b
+# the netlist change is checked by simulation here and proved by sign-off's equivalence check
+ECO_PATCH_ARGS ?= --no-proof
 revision_build = build/$(1)/build/ptm
 REVISION_CHECKS ?= check-floorplan check-scan-shift check-fourstate check-fourstate-netlist check-slvt \
   check-macros check-macros-selftest
@@ -203,15 +205,15 @@ $(addprefix revision-,$(REVISIONS)): revision-%: $(STAMPS)/gds
 	  python3 scripts/eco_patch.py patch $(ECO_PATCH_ARGS) --base $(BUILD)/6_final.v \
 	  --new $(call revision_build,$*)/synth/ptm.v --out $(call revision_build,$*)/eco
 	@grep "^eco:\|^simulation:" $(call revision_build,$*)/logs/patch.log
-	@cp $(BUILD)/6_final.odb $(call revision_build,$*)/start.odb
 	@cp $(BUILD)/6_final.def $(call revision_build,$*)/start.def
 	@$(STAGE) $*-layout $(call revision_build,$*)/stamps/revision $(call revision_build,$*)/logs/revision.log \
-	  "$(HOLD_MARGIN_PS) $(ROUTED_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_VT) $(THREADS)" \
-	  "$(call revision_build,$*)/6_final.odb $(call revision_build,$*)/6_final.def $(call revision_build,$*)/6_final.v" \
-	  $(call revision_build,$*)/stamps/patch $(STAMPS)/gds flow/revision.tcl $(TREE_TIMING) -- \
+	  "$(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(ROUTED_SETUP_MARGIN_PS) $(ECO_VT) $(GRT_ADJUSTMENTS) $(THREADS)" \
+	  "$(addprefix $(call revision_build,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef start.odb reports/4_scan_chains.rpt)" \
+	  $(call revision_build,$*)/stamps/patch $(STAMPS)/gds $(BUILD)/6_final.spef $(BUILD)/reports/4_scan_chains.rpt \
+	  flow/revision.tcl flow/revision_chains.tcl flow/final_swaps.tcl $(TREE_TIMING) -- \
 	  env FLOW_SDC=$(TREE_SDC) BASE_BUILD=$(BUILD) CHANGES=$(call revision_build,$*)/eco/changes.txt \
 	  BUILD_DIR=$(call revision_build,$*) FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/revision.tcl
-	@grep "^revision:" $(call revision_build,$*)/logs/revision.log
+	@grep "^revision:\|^final:" $(call revision_build,$*)/logs/revision.log
 	@$(MAKE) --no-print-directory revision-gds BUILD=$(call revision_build,$*) GDS_FROM=$(call revision_build,$*)/stamps/revision
 
 # A revision is signed off inside its copy, against its patched RTL and testbench, with the

@@ -442,6 +442,15 @@ ECO B (left-border clamp) lets a window that would cross the left edge of a stri
 
 Each ECO is applied to the frozen base on its own and is delivered as its own revision beside the base. The frozen design's RTL and scripts stay as they are, so that make rebuilds its database. The ECO is a script on that database, with its RTL and testbench changes as patches in ``eco/`` that make applies to a copy. The clock tree and the macros stay frozen, at most 500 instances are added or moved, and new flip-flops join existing clock leaves and scan chains. Each ECO is proved equivalent to its changed RTL and signed off again under its own configuration with the same limits and a ``[frozen]`` table. The base keeps free rows in the centre gap next to the arbiter and the generators, and room for a few flip-flops on its clock leaves and chains.
 
+A revision is built by ``make revision-eco_a`` or ``make revision-eco_b`` from the base's final database, in four steps:
+
+1. ``eco/apply.sh`` writes a copy of the project with the revision's patch applied (``build/REVISION``), and the base's synthesis script synthesizes the patched RTL there.
+2. ``scripts/eco_patch.py`` compares the base's final netlist with the new synthesized netlist by simulation, finds the registers, clock-gate enables, macro inputs and outputs whose function changed, and writes the smallest change of the final netlist that it finds: cells added and removed, pins moved, and new scan flip-flops, each placed in a chain and on a clock leaf beside a register of the same logic. The change list must agree with the new netlist at every endpoint on the simulated vectors and add at most 500 cells.
+3. ``flow/revision.tcl`` applies the change list to a copy of the base's final database. New flip-flops join their sibling's leaf net and are stitched into its chain right after it. New cells start at the centre of their pins and are legalized with every other cell locked, and fillers are lifted only where new cells go. Repair runs with the final stage's margins and leaves the clock nets and tree cells untouched, so that it only mends paths that the change made worse. Only nets whose pins changed, or whose cells moved or were resized, lose their wires and are routed again; a clock leaf that gains a flip-flop is the only clock net that is routed again. The stage ends as the final stage does, with extraction, Vt swaps on the final wires and the views of the database.
+4. The revision's GDS is streamed as the base's is.
+
+The revision is then signed off inside its copy, against the patched RTL and testbench, by ``signoff run signoff/ptm.toml -D variant=REVISION``. Its configuration adds a ``[frozen]`` table on the base's final database (clock tree, outline, pins and pin order kept) and a goal of at most 500 cells added plus cells moved. Sign-off's equivalence check is the proof of the revision against its patched RTL. ``check-macros`` compares the eighteen macros' places, status and orientation with the start database, and the scan shift simulation runs on the revision's chains.
+
 Verification
 ------------
 

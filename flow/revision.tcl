@@ -1,0 +1,779 @@
+source flow/common.tcl
+source flow/revision_chains.tcl
+set base $::env(BASE_BUILD)
+set reports $build/reports
+set rules $platform/rcx_patterns.rules
+file mkdir $reports
+if {[file normalize $base] eq [file normalize $build]} {
+  error "revision: the revision's build folder is the base's own"
+}
+
+# The sign-off compares the revision with the database it started from, so the base's final
+# database is kept beside the revision's as its start.
+file copy -force $base/6_final.odb $build/start.odb
+load_stage start
+foreach tag $vt_tags {
+  set lib asap7sc7p5t_28_${tag}_1x_220121a
+  if {[[ord::get_db] findLib $lib] eq "NULL"} {
+    read_lef -library $platform/lef/$lib.lef
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_$tag]
+    set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */DFFL* */DFFASR* */DHL* */DLL*}]
+  }
+}
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc slacks {} {
+  return [list \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] min]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]]
+}
+
+proc filler {inst} {
+  return [string match FILLER* [[$inst getMaster] getName]]
+}
+
+# clock network
+# Nets and cells from the clock ports through buffers, inverters and clock gates down to the
+# sinks. The SRAM clock pins sit on leaf nets, so they are sinks like the registers.
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set cells [dict create]
+  set queue {}
+  foreach port {clk hclk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+  }
+  return [list $nets $cells]
+}
+
+# changes
+set file [open $::env(CHANGES)]
+set changes {}
+foreach line [split [read $file] \n] {
+  if {[string trim $line] ne ""} {
+    lappend changes $line
+  }
+}
+close $file
+read_chains $base/reports/4_scan_chains.rpt
+
+# Renames come first and change nothing physical, so the start state is taken after them.
+set renamed_cells {}
+foreach line $changes {
+  if {[lindex $line 0] ne "rename_instance"} {
+    continue
+  }
+  lassign $line command old new
+  set inst [$block findInst $old]
+  if {$inst eq "NULL" || [$block findInst $new] ne "NULL"} {
+    error "revision: cannot rename $old to $new"
+  }
+  $inst rename $new
+  rename_in_chains $old $new
+  lappend renamed_cells $new
+}
+set renamed [llength $renamed_cells]
+
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set start_pins [dict create]
+set start_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  dict set start_pins [$net getName] [lsort $pins]
+  if {[$net getWire] ne "NULL"} {
+    dict set start_wires [$net getName] 1
+  }
+}
+lassign [clock_network] start_clock_nets start_clock_cells
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "revision: no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "revision: no net $name"
+  }
+  return $net
+}
+
+proc find_pin {inst pin} {
+  set iterm [[find_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "revision: $inst has no pin $pin"
+  }
+  return $iterm
+}
+
+# netlist edits
+set added {}
+set registers {}
+set moved_pins {}
+set removed {}
+set gone_nets {}
+set stitched [dict create]
+foreach line $changes {
+  set arguments [lassign $line command]
+  switch -- $command {
+    rename_instance {
+    }
+    add_net {
+      lassign $arguments name
+      if {[$block findNet $name] ne "NULL"} {
+        error "revision: net $name exists already"
+      }
+      odb::dbNet_create $block $name
+    }
+    add_instance -
+    add_register {
+      lassign $arguments name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+        error "revision: cannot add $name as $master_name"
+      }
+      odb::dbInst_create $block $master $name
+      lappend added $name
+      if {$command eq "add_register"} {
+        lappend registers $name
+      }
+    }
+    connect {
+      lassign $arguments inst pin net
+      set iterm [find_pin $inst $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        error "revision: $inst/$pin is connected already"
+      }
+      $iterm connect [find_net $net]
+    }
+    scan_beside {
+      lassign $arguments name sibling
+      dict set stitched $name [concat [list $sibling] [stitch_beside $name $sibling]]
+    }
+    move {
+      lassign $arguments inst pin old new
+      set iterm [find_pin $inst $pin]
+      set net [$iterm getNet]
+      if {($old eq "" && $net ne "NULL") || ($old ne "" && ($net eq "NULL" || [$net getName] ne $old))} {
+        error "revision: $inst/$pin is not on [expr {$old eq "" ? "no net" : $old}]"
+      }
+      if {$net ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect [find_net $new]
+      lappend moved_pins $inst/$pin
+    }
+    remove_instance {
+      lassign $arguments name
+      set inst [find_inst $name]
+      if {[llength [chain_of $name]]} {
+        lassign [unstitch $name] index position old
+        puts "revision: $name leaves chain $index at position $position"
+        lappend gone_nets {*}[remove_idle_buffers $old]
+      }
+      odb::dbInst_destroy $inst
+      lappend removed $name
+    }
+    remove_net {
+      lassign $arguments name
+      set net [$block findNet $name]
+      if {$net eq "NULL" && [lsearch -exact $gone_nets $name] >= 0} {
+        continue
+      }
+      set net [find_net $name]
+      if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+        error "revision: net $name still has pins"
+      }
+      odb::dbNet_destroy $net
+    }
+    default {
+      error "revision: unknown change: $line"
+    }
+  }
+}
+foreach name $added {
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "revision: input [$iterm getName] of the new cell $name is open"
+    }
+  }
+}
+puts "revision: [llength $changes] changes, $renamed renamed, [llength $added] cells added ([llength $registers] registers), [llength $moved_pins] pins moved, [llength $removed] cells removed"
+
+# New registers join their sibling's leaf net, which must be a leaf of the tree as built.
+set new_leaves {}
+foreach name $registers {
+  set clock [[find_inst $name] findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL" || ![dict exists $start_clock_nets [$net getName]]} {
+    error "revision: the new register $name is not on a net of the clock tree"
+  }
+  lappend new_leaves [$net getName]
+  if {![dict exists $stitched $name]} {
+    error "revision: the new register $name is in no scan chain"
+  }
+}
+set broken [check_chains]
+if {$broken} {
+  error "revision: $broken scan chain links broken"
+}
+write_chains $reports/4_scan_chains.rpt
+
+# nets whose pins changed, found by their pin lists against the start
+proc changed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set name [$net getName]
+    if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [lsort $pins]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# placement
+# Cells that move are put in place with every other cell locked. Fillers stay in the database
+# as fixed cells: those in a window around the moving cells are taken out beforehand, and the
+# ones that the placed cells do not overlap go back with their own names and places, so that
+# fillers change only where cells went.
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_near_pins {inst} {
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $::start_clock_nets [$net getName]] ||
+        [$net getITermCount] + [$net getBTermCount] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
+        continue
+      }
+      lassign [box_centre [$other_inst getBBox]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [box_centre [$bterm getBBox]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return 0
+  }
+  set master [$inst getMaster]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {int($sx / $count) - [$master getWidth] / 2}]
+  set y [expr {int($sy / $count) - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+proc place_cells {names} {
+  set block [ord::get_db_block]
+  set moving [dict create]
+  foreach name $names {
+    dict set moving $name [find_inst $name]
+  }
+  if {![dict size $moving]} {
+    return
+  }
+
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[filler $inst]} {
+      set box [$inst getBBox]
+      set row [expr {[$box yMin] / $row_height}]
+      for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
+        dict lappend bins $column,$row $inst
+      }
+    }
+  }
+
+  set taken [dict create]
+  dict for {name inst} $moving {
+    set box [$inst getBBox]
+    set reach [expr {max(4 * [$box getDX], 2 * [$block getDbUnitsPerMicron])}]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - 2 * $row_height}]
+    set y1 [expr {[$box yMax] + 2 * $row_height}]
+    set cells {}
+    for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
+      for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+        if {[dict exists $bins $column,$row]} {
+          lappend cells {*}[dict get $bins $column,$row]
+        }
+      }
+    }
+    foreach cell $cells {
+      set cell_name [$cell getName]
+      if {[dict exists $taken $cell_name]} {
+        continue
+      }
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] <= $x0 || [$cell_box xMin] >= $x1 || [$cell_box yMax] <= $y0 || [$cell_box yMin] >= $y1} {
+        continue
+      }
+      dict set taken $cell_name [list [$cell getMaster] [$cell getLocation] [$cell getOrient] [$cell getPlacementStatus]]
+    }
+  }
+  dict for {cell_name entry} $taken {
+    odb::dbInst_destroy [$block findInst $cell_name]
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  dict for {name inst} $moving {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  dict for {name inst} $moving {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set restored 0
+  dict for {cell_name entry} $taken {
+    lassign $entry master location orient status
+    lassign $location x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set overlap 0
+    dict for {name inst} $moving {
+      set box [$inst getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
+        set overlap 1
+        break
+      }
+    }
+    if {$overlap} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $master $cell_name]
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus $status
+    incr restored
+  }
+  puts "revision: [dict size $moving] cells placed, [dict size $taken] fillers lifted around them and $restored put back"
+}
+
+set pending $added
+for {set pass 0} {$pass < 10 && [llength $pending]} {incr pass} {
+  set waiting {}
+  foreach name $pending {
+    if {![place_near_pins [find_inst $name]]} {
+      lappend waiting $name
+    }
+  }
+  set pending $waiting
+}
+foreach name $pending {
+  if {![dict exists $stitched $name]} {
+    error "revision: the new cell $name connects to no placed cell"
+  }
+  set inst [find_inst $name]
+  $inst setLocation {*}[[find_inst [lindex [dict get $stitched $name] 0]] getLocation]
+  $inst setPlacementStatus PLACED
+}
+place_cells $added
+
+# global route and parasitics
+# A database read from disk holds no global routes, and the resizer needs them (see
+# flow/eco.tcl), so the block is routed globally once, new cells included. It comes after the
+# edits because the estimator refuses to repair after netlist changes that it did not make
+# (EST-0104). The base's extraction of its final wires then stands for every net that the
+# revision leaves alone, and the changed nets get a placement estimate over it.
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion $reports/6_revision_congestion.rpt
+file delete -force $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  read_spef -corner $corner $base/6_final.spef
+}
+read_constraints
+
+# timing repair
+# The repair's reach comes from its margins. The base's final stage left setup above
+# ROUTED_SETUP_MARGIN_PS and hold above HOLD_MARGIN_PS on the same extraction, so with these
+# margins only the paths that the change made miss are repaired, and the cells on them. The
+# clock tree is dont-touch throughout. Its gates are left out of it, because a dont-touch cell
+# cannot have its enable net buffered.
+set clock_cells [dict keys $start_clock_cells]
+set clock_nets [dict keys $start_clock_nets]
+set frozen {}
+foreach name $clock_nets {
+  lappend frozen [$block findNet $name]
+}
+foreach name $clock_cells {
+  set inst [$block findInst $name]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend frozen $inst
+  }
+}
+proc hold_clock_tree {value} {
+  foreach object $::frozen {
+    $object setDoNotTouch $value
+  }
+}
+hold_clock_tree 1
+
+# Renamed cells are not found in the base's parasitics under their new names, so their nets are
+# estimated like the changed ones.
+set estimated [dict create]
+foreach net [changed_nets] {
+  dict set estimated [$net getName] $net
+}
+foreach name $renamed_cells {
+  foreach iterm [[find_inst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set estimated [$net getName] $net
+    }
+  }
+}
+dict for {name net} $estimated {
+  if {[dict exists $start_clock_nets $name]} {
+    continue
+  }
+  set sta_net [sta::find_net $name]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    error "revision: the timer does not find net $name"
+  }
+  est::estimate_parasitic_net $sta_net
+}
+lassign [slacks] wns tns hold_ss hold_ff
+puts [format "revision: after the edit WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $wns $tns $hold_ss $hold_ff]
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/6_revision_setup_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/6_revision_hold_before.rpt
+
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10
+# the hold repair stops at its buffer limit with an error (RSZ-0060), as in the global route stage
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 1} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "revision: hold repair stopped at its buffer limit"
+}
+hold_clock_tree 0
+
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend repaired $name
+  }
+}
+puts "revision: repair changed [llength $repaired] cells"
+place_cells $repaired
+
+# fillers again, where the placed cells left gaps
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+# The check reads the database afresh, which filler placement needs: it works on the placer's
+# last view of the block, which lacks the fillers put back after it.
+check_placement -verbose
+filler_placement -prefix REVISION_FILLER_ $fillers
+global_connect
+check_placement -verbose
+
+# routing
+# Only nets whose pins changed or whose cells moved lose their wires, and the detailed router
+# routes those alone. A leaf clock net that gained a register is among them.
+set reroute [dict create]
+foreach net [changed_nets] {
+  dict set reroute [$net getName] $net
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[filler $inst]} {
+    continue
+  }
+  if {[dict exists $start $name] &&
+      [lrange [dict get $start $name] 0 2] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set clock_rerouted {}
+dict for {name net} $reroute {
+  if {[dict exists $start_clock_nets $name]} {
+    lappend clock_rerouted $name
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "revision: [dict size $reroute] nets to route, [llength $clock_rerouted] of them clock leaves that gained a register"
+foreach name $clock_rerouted {
+  if {[lsearch -exact $new_leaves $name] < 0} {
+    error "revision: clock net $name changed without a new register on it"
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  puts "revision: the global route left overflow, see $congestion"
+} else {
+  puts "revision: the global route left no overflow"
+}
+detailed_route -output_drc $reports/6_revision_drc.rpt -droute_end_iter 30 -verbose 1
+set violations 0
+if {[file exists $reports/6_revision_drc.rpt]} {
+  set file [open $reports/6_revision_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+  close $file
+}
+puts "revision: $violations violations after detailed route"
+
+# what changed against the start
+lassign [clock_network] end_clock_nets end_clock_cells
+foreach name $clock_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [lrange [dict get $start $name] 0 2] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    error "revision: clock tree cell $name changed"
+  }
+}
+if {[lsort [dict keys $end_clock_cells]] ne [lsort $clock_cells]} {
+  error "revision: the clock tree has cells that it did not have at the start"
+}
+set cells_added {}
+set cells_removed {}
+set cells_resized {}
+set cells_moved {}
+set fillers_added 0
+set fillers_lost 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    if {[filler $inst]} {
+      incr fillers_added
+    } else {
+      lappend cells_added $name
+    }
+    continue
+  }
+  lassign [dict get $start $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend cells_resized $name
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend cells_moved $name
+  }
+}
+foreach name [dict keys $start] {
+  if {[$block findInst $name] eq "NULL"} {
+    if {[string match FILLER* [lindex [dict get $start $name] 0]]} {
+      incr fillers_lost
+    } else {
+      lappend cells_removed $name
+    }
+  }
+}
+set nets_rerouted 0
+set nets_new 0
+foreach name [dict keys $reroute] {
+  if {[dict exists $start_wires $name]} {
+    incr nets_rerouted
+  } elseif {![dict exists $start_pins $name]} {
+    incr nets_new
+  }
+}
+
+set file [open $reports/6_revision_changes.rpt w]
+puts $file "cells_added [llength $cells_added]"
+puts $file "cells_removed [llength $cells_removed]"
+puts $file "cells_resized [llength $cells_resized]"
+puts $file "cells_moved [llength $cells_moved]"
+puts $file "fillers_added $fillers_added"
+puts $file "fillers_removed $fillers_lost"
+puts $file "nets_rerouted $nets_rerouted"
+puts $file "nets_added $nets_new"
+puts $file "instances_renamed $renamed"
+puts $file ""
+foreach name $registers {
+  lassign [dict get $stitched $name] sibling index position
+  set leaf [[[find_inst $name] findITerm CLK] getNet]
+  puts $file "register $name leaf [$leaf getName] chain $index position $position after $sibling"
+}
+foreach name [lsort $cells_added] {
+  puts $file "added $name [[[$block findInst $name] getMaster] getName]"
+}
+foreach name [lsort $cells_removed] {
+  puts $file "removed $name"
+}
+foreach name [lsort $cells_resized] {
+  puts $file "resized $name [lindex [dict get $start $name] 0] [[[$block findInst $name] getMaster] getName]"
+}
+foreach name [lsort $cells_moved] {
+  puts $file "moved $name"
+}
+foreach name [lsort [dict keys $reroute]] {
+  puts $file "rerouted $name"
+}
+close $file
+puts "revision: cells_added [llength $cells_added] cells_removed [llength $cells_removed] cells_resized [llength $cells_resized] cells_moved [llength $cells_moved] nets_rerouted $nets_rerouted nets_added $nets_new"
+puts "revision: fillers $fillers_added added, $fillers_lost removed"
+foreach name $registers {
+  lassign [dict get $stitched $name] sibling index position
+  puts "revision: new register $name on [[[[find_inst $name] findITerm CLK] getNet] getName], chain $index position $position after $sibling"
+}
+set budget [expr {[llength $cells_added] + [llength $cells_moved]}]
+puts "revision: $budget instances added or moved of 500"
+
+# the views are written before extraction, which drops the router's patches
+save_stage 6_final
+write_def $build/6_final.def
+set physical {}
+foreach tag $vt_tags {
+  lappend physical FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag TAPCELL_ASAP7_75t_$tag
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $rules
+write_spef $build/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_final.spef
+}
+read_constraints
+
+# Vt swaps on the final wires, as in the base's final stage
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+hold_clock_tree 1
+repair_timing -setup -sequence vt_swap -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) -max_passes 10
+hold_clock_tree 0
+set swaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    lappend swaps [list [$inst getName] $master]
+  }
+}
+puts "revision: [llength $swaps] cells swapped to a faster Vt on the final wires"
+set file [open $reports/6_revision_changes.rpt a]
+foreach swap $swaps {
+  puts $file "swapped $swap"
+}
+close $file
+
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/6_final_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $reports/6_final_hold.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 >> $reports/6_final_hold.rpt
+sta::redirect_string_begin
+report_check_types -max_slew -scene ss -violators
+set slew_text [sta::redirect_string_end]
+set slew_pins [llength [regexp -all -inline -line {\(VIOLATED\)} $slew_text]]
+lassign [slacks] wns tns hold_ss hold_ff
+puts [format "revision: WNS %.1f ps, TNS %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d pins over the slew limit at SS" \
+  $wns $tns $hold_ss $hold_ff $slew_pins]
+
+# the extraction dropped the router's patches from this session's database (see flow/eco.tcl)
+if {[llength $swaps]} {
+  set file [open $build/6_final_swaps.txt w]
+  foreach swap $swaps {
+    puts $file $swap
+  }
+  close $file
+  exec openroad -exit -no_init -threads $::env(THREADS) flow/final_swaps.tcl >@ stdout 2>@ stderr
+}
