@@ -134,3 +134,23 @@
      wr_grant[1] = wr_valid[1] & ~write_blocked[1] & ~wr_grant[0];
    end
  
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -227,7 +227,7 @@
+    * - back-to-back windows of one port, request offered while the previous window is read
+      - no idle cycle between the last row of one and the first row of the next
+ 
+-Contention for the banks can add cycles to any row. On a sustained sweep with four ports and the input at one beat every second cycle, each port delivers at least 7 rows in every 8 cycles once its first pass is over.
++Contention for the banks can add cycles to any row. On a sustained sweep with four ports and the input at one beat every second cycle, each port delivers at least 5 rows in every 8 cycles once its first pass is over, and at least 99.19% of the cycles on average in the reference model, because the write path's priority after two losses costs a read lane its cycle. This is below the 7 of 8 of the base.
+ 
+ Frame start
+ -----------
+@@ -346,7 +346,7 @@
+      - outcome
+    * - one bank in one cycle
+      - read lanes of several ports, and the write path
+-     - The arbiter decides the order. A lane that loses retries the same row in the next cycle, and the data returned is unaffected. Which port is served first is free, within the throughput given under Responses.
++     - The arbiter decides the order. A lane that loses retries the same row in the next cycle, and the data returned is unaffected. Which port is served first is free, within the throughput given under Responses. The write path is refused for at most two cycles in a row: in the cycle after two losses it takes a bank that it is offered, one that no lane asks for if there is one and otherwise entry 0's, and a port whose lane asked for that bank retries its row in the next cycle, ranked above the ports that were granted.
+    * - one row of an octave
+      - the write path and a read request
+      - A request is admitted only once the rows it reads are written, so it never returns a partly written row.

@@ -356,3 +356,25 @@
      wait_quiet(20000, 4'b0011);
      cycles(EVENT_DELAY);
      ahb_expect(REG_IRQ_STATUS, 32'h8, 32'h8);
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -198,7 +198,9 @@
+ Read requests
+ -------------
+ 
+-A request names octave o, column c (signed) and tile row r. The window covers pixels x = 4c to 4c+7 and y = 8r to 8r+7 of octave o. Its parent is the 8x8 window at octave o+1 with origin x = 2c-4, y = 4r-4, so the window is the decimated bottom-right quarter of its parent. An octave 3 request has no parent and returns zero in bits 127 to 64.
++A request names octave o, column c (signed) and tile row r. The window covers pixels x = xw to xw+7 and y = 8r to 8r+7 of octave o, with xw = max(4c, 0). Its parent is the 8x8 window at octave o+1 with origin x = xp = max(2c-4, 0), y = 4r-4. A window or parent that would begin left of the stripe therefore starts at its left edge: every request with c < 0 reads the window of c = 0, and every request with c < 2 reads the parent of c = 2. Rows are not clamped. For c >= 2 the window is the decimated bottom-right quarter of its parent. An octave 3 request has no parent and returns zero in bits 127 to 64.
++
++A lane clamped to the edge reads word 0 of its rows alone and takes nothing from the halo store. The halo store then holds what a window at x = 0 leaves in it. It changes only which banks a following window claims, never the data that it returns.
+ 
+ The request is taken into the port's request register at its handshake, and ``rdN_req_ready`` is low while that register is full. In every cycle after the handshake the waiting request is checked against the rows that it reads, in its own octave and in its parent's, leaving out rows that read as zero by the geometry above:
+ 
+@@ -211,7 +213,7 @@
+ Responses
+ ---------
+ 
+-Each request is answered by eight response rows, in request order for each port. Row i (0 to 7) carries pixels x = 4c+k of row 8r+i of octave o in bits 8k+7 to 8k, and pixels x = 2c-4+k of row 4r-4+i of octave o+1 in bits 64+8k+7 to 64+8k. ``rdN_rsp_last`` is high on row 7, and ``rdN_rsp_error`` on all eight rows of a failed request, whose data is zero.
++Each request is answered by eight response rows, in request order for each port. Row i (0 to 7) carries pixels x = xw+k of row 8r+i of octave o in bits 8k+7 to 8k, and pixels x = xp+k of row 4r-4+i of octave o+1 in bits 64+8k+7 to 64+8k, with xw and xp as under Read requests. ``rdN_rsp_last`` is high on row 7, and ``rdN_rsp_error`` on all eight rows of a failed request, whose data is zero.
+ 
+ ``rdN_rsp_valid`` stays high, with data unchanged, until the row is taken. ``rdN_rsp_ready`` may be low in any cycle for any number of cycles, and no row is lost. The responses of different ports are independent.
+ 
