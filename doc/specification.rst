@@ -496,7 +496,7 @@ The self-checking top-level testbench (``tb/ptm_tb.sv``) is written from the int
      - the sustained sweep: one input beat every second cycle, each port sweeping its quarter of the newest complete tile row of octave 0 in whole tiles from an even ``col``, the tile row chosen afresh for every request; gives the activity for power
      - ``grant_rate_pct`` (lowest mean of any port, at least 87.5), ``grant_min_of_8`` (fewest grants of any port in any 8 consecutive cycles, at least 7)
    * - ``latency``
-     - isolated requests at each ``col`` mod 4 and each octave, tile rows 1 and 2, and requests for rows not yet written
+     - isolated requests at each ``col`` mod 4 and each octave, tile rows 1 and 2, requests for rows not yet written, and two ports asking for one window in the same cycle at every phase of the arbiter's pointer (first rows after 8 and 9 cycles, one stall in all)
      - ``first_data_cycles`` (at most 9), ``window_cycles`` (8)
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, with ``tuser`` and a read request in the first cycle after release
@@ -530,6 +530,11 @@ The self-checking top-level testbench (``tb/ptm_tb.sv``) is written from the int
      -
 
 A port counts as granted in a cycle when all of its banks are granted, and the figures are taken over all cycles after each port's first pass. The testbench gives grant_rate_pct 100.00, grant_min_of_8 8 and input_rate_pct 99.98 (run F001).
+
+Two mutants of the sign-off's mutant check survive the testbench, and neither can be caught at the ports:
+
+- In ``u_decimator``, ``c_has_octave3`` (the beat in stage c also has an octave 3 word) is read only by the clash term that holds back an octave 2 beat three cycles behind an octave 3 beat. A beat with an octave 2 word always has an octave 1 word, and a stage c beat with an octave 3 word always has an octave 2 word, so that term is covered by the term that holds back an octave 1 beat behind an octave 2 beat. A mutant that forces ``c_has_octave3`` low therefore changes neither ``s_axis_tready`` nor any register. A Yosys equivalence run of the unit against the mutant proves every output and register equal.
+- In each bank, ``reading_q`` (a read was issued in the previous cycle) resets to 0. With a reset value of 1, the read valid of ``gen_bank[7]`` is high for one cycle after the core leaves reset, with a lane number and word left from before the reset. No row is then in an alignment unit, because no request is admitted before the configuration handshake, so the word can reach only the response register while ``rdN_rsp_valid`` is low. The interface defines ``rdN_rsp_data`` only while ``rdN_rsp_valid`` is high, and the testbench does not check it otherwise.
 
 RTL freeze
 ~~~~~~~~~~

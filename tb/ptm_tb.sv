@@ -1710,6 +1710,68 @@ module ptm_tb;
                      p, first[0].name(), q, second[0].name()));
   endtask
 
+  // Two ports ask for one window in the same cycle with nothing else running, so they meet on
+  // the banks of its first row. Whichever ranks higher is granted at once and the other in the
+  // next cycle, after which their rows lie on different pairs: one first row comes after 8
+  // cycles, the other after 9, and the two ports stall once between them. The arbiter's pointer
+  // advances every cycle, so each pair of ports is tried at all four phases of it.
+  task automatic meet_windows();
+    ptm_frame frame;
+    int row;
+    int col;
+    ptm_request windows [2];
+    logic [31:0] stalls_start [2];
+    logic [31:0] stalls_end [2];
+    longint early;
+    longint late;
+    longint stalls;
+    frame = current_frame();
+    row = frame.newest_tile(0);
+    col = 1;
+    for (int p = 0; p < PORTS; p++)
+      for (int q = p + 1; q < PORTS; q++)
+        for (int phase = 0; phase < 4; phase++) begin
+          if (!frame.window_rows_written(0, row) || frame.window_retired(0, col, row)) begin
+            fail($sformatf("bench: octave 0 col %0d row %0d is not resident", col, row));
+            return;
+          end
+          cycles(SNAPSHOT_AGE);
+          ahb_read(REG_STALL + 12'(4 * p), stalls_start[0]);
+          ahb_read(REG_STALL + 12'(4 * q), stalls_start[1]);
+          while (cycle % 4 != phase)
+            @(tick);
+          windows[0] = queue_request(p, 0, col, row);
+          windows[1] = queue_request(q, 0, col, row);
+          wait_quiet();
+          cycles(SNAPSHOT_AGE);
+          ahb_read(REG_STALL + 12'(4 * p), stalls_end[0]);
+          ahb_read(REG_STALL + 12'(4 * q), stalls_end[1]);
+
+          if (windows[0].handshake != windows[1].handshake) begin
+            fail($sformatf("bench: rd%0d and rd%0d took %s in different cycles", p, q, windows[0].name()));
+            continue;
+          end
+          early = windows[0].first_cycle - windows[0].handshake;
+          late = windows[1].first_cycle - windows[1].handshake;
+          if (early > late)
+            {early, late} = {late, early};
+          if (early != 8 || late != 9)
+            fail($sformatf("rd%0d and rd%0d took %s in cycle %0d: first rows after %0d and %0d cycles, expected 8 and 9",
+                           p, q, windows[0].name(), windows[0].handshake, early, late));
+          stalls = longint'(stalls_end[0] - stalls_start[0]) + longint'(stalls_end[1] - stalls_start[1]);
+          if (stalls != 1)
+            fail($sformatf("STALL_%0d and STALL_%0d rose by %0d in all on %s taken by both in cycle %0d, expected 1",
+                           p, q, stalls, windows[0].name(), windows[0].handshake));
+
+          // a step of four columns keeps the halo out of the next window
+          col += 4;
+          if (4 * col + 7 >= frame.octave_width(0)) begin
+            col = 1;
+            row--;
+          end
+        end
+  endtask
+
   // latency: isolated requests with the writer idle
 
   task automatic test_latency();
@@ -1774,6 +1836,7 @@ module ptm_tb;
       fail($sformatf("window took %0d cycles, limit 8", window_worst));
     if (first_data_worst == 0)
       fail("no isolated request was measured");
+    meet_windows();
     halo_sweeps(60);
   endtask
 
