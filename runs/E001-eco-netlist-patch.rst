@@ -40,4 +40,4 @@ The cause is the base's flat synthesis. The guard of ECO A changes the arbiter's
 
 The generator's simulation check was seen to fail once: with the ``D`` pin of ``bank_lane[10]_reg`` in the ECO A patch put back on its base net, ``eco_patch.py check`` reported that register as different and exited 1. A first damage, ``_069964_.A1`` put back on its base net, made no difference on any vector and was not caught.
 
-Not run: the generator's own formal proof, and any layout of a revision. No revision is built. Keeping the grant decision and the request-derived quantities as nets through the base's synthesis, and the registers that the revisions need apart from merging, is being measured at synthesis level as the next step.
+Not run: the generator's own formal proof, and any layout of a revision. No revision is built. Keeping the grant decision and the request-derived quantities as nets through the base's synthesis, and the registers that the revisions need apart from merging, was measured at synthesis level in run E002.
