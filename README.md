@@ -4,7 +4,7 @@ Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vi
 
 ![Routed ptm block after the final stage, run R009](runs/images/ptm_final.png)
 
-The design is not signed off. The base has been taken from the frozen RTL through scan, clock tree, global and detailed routing, fill, the final stage with its ECO repair and GDS, and the latest full sign-off run in both modes (V006) passes 26 checks, DRC, LVS, routing and IR drop among them, and meets setup and hold at every corner in both modes (setup +0.5 ps at SS). Its one miss is slew at SS (5 pins, worst 331.1 ps), the row of `signoff/pending`. The targets table gives V006's figures, which come from the RTL and flow of commit 8846d01. Since then the alignment entry clock gates are enabled from registers (commit dd25f53), the clock tree stage orders the scan chains by clock leaf and clocks the SRAMs one tree buffer above their registers' leaf (run H001), and the final stage ends with Vt swaps on the extraction of the final wires (run R008); the base was rebuilt from those changes (run R009), and no sign-off has yet been run on it. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner are in `runs/V005-paths.txt`.
+The design is not signed off. The base has been taken from the frozen RTL through scan, clock tree, global and detailed routing, fill, the final stage with its ECO repair and GDS, and the latest full sign-off run in both modes (V006) passes 26 checks, DRC, LVS, routing and IR drop among them, and meets setup and hold at every corner in both modes (setup +0.5 ps at SS). Its one miss was slew at SS (5 pins, worst 331.1 ps), whose cause the final stage's Vt swaps on the final wires now address (runs R008 and R009). The targets table gives V006's figures, which come from the RTL and flow of commit 8846d01. Since then the alignment entry clock gates are enabled from registers (commit dd25f53), the clock tree stage orders the scan chains by clock leaf and clocks the SRAMs one tree buffer above their registers' leaf (run H001), and the final stage ends with Vt swaps on the extraction of the final wires (run R008); the base was rebuilt from those changes (run R009), and no sign-off has yet been run on it. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner are in `runs/V005-paths.txt`.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Timing is the sign-off's, on the routed block with its own extraction, 5% derate
 | starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V006 |
 | static IR drop | at most 3% per rail | VDD 1.85%, VSS 2.21% (at the southwest line memory), at 164.8 mW on the workload | V006 |
 | routing and DRC | no marker | routing, DRC and LVS pass | V006 |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | RTL patches only, no layout yet; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | M002 |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | no revision built: the netlist change lists need 2,192 (ECO A) and 1,626 (ECO B) added cells, 1,819 and 1,504 with hooks kept through synthesis; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | E001, E002, M002 |
 
 ## Documents
 
@@ -67,8 +67,10 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 | `make grt route final gds` | global route, detailed route and fill, the final stage (its ECO repair round on by default, `ECO=0` leaves it out) and GDS |
 | `make images power-sources` | the routed picture for the run records, and the sign-off's supply feed points (both generated and committed) |
 | `python3 scripts/path_excerpts.py build/signoff_full` | worst setup and hold path of each mode and corner of a sign-off run |
-| `make signoff` | the base from a clean checkout to GDS, then sign-off and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make views` | hand-off views of the final block in `build/ptm/views`: LEF, Liberty at SS, TT and FF, netlist, GDS, SPEF and the mode SDCs |
+| `make signoff` | the base from a clean checkout to GDS, then sign-off and the project's own checks, then each ECO revision built and signed off the same way (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make revision-eco_a`, `make revision-eco_b` | a revision from the base's final database: the patched copy in `build/REVISION`, its synthesis, the netlist change list (`scripts/eco_patch.py`), the layout stage (`flow/revision.tcl`) and GDS |
+| `make signoff-eco_a`, `make views-eco_b` | sign-off of a revision inside its copy (`signoff run signoff/ptm.toml -D variant=REVISION`) with its own checks, and its hand-off views |
+| `make views` | hand-off views of the final block in `build/ptm/views`: LEF, Liberty at SS, TT and FF, netlist, GDS, SPEF, the mode SDCs and the worst paths of each mode and corner |
 
 CI calls `.ci/run`. Build output goes to `build/`.
 
@@ -76,10 +78,12 @@ CI calls `.ci/run`. Build output goes to `build/`.
 
 Closed: the specification, interface and microarchitecture documents, the design review (R1 to R26), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%), the constraints of both modes, and the flow from synthesis to GDS (`make gds`) with the hand-off views (`make views`).
 
-Signed off: nothing yet. The last full sign-off, V006 (on R007, commit 8846d01), passes 26 checks and meets setup and hold at every corner in both modes, and misses slew at SS on 5 pins (the row of `signoff/pending`). Since then the RTL changed once after freeze (the alignment entry clock gates are enabled from registers, commit dd25f53, with review rows R23 to R26), the clock tree stage cut the hold cells after its repair from 13,459 to 5,457 (run H001), and the final stage ends with Vt swaps on the extraction of the final wires, which on R007 took the flow's WNS from -0.8 to +12.6 ps and the slew pins from 5 to 0 (run R008). The base was rebuilt from these changes (run R009): 82,080 cells with 7,730 hold cells, 0 routing violations, and on the flow's own extraction WNS +12.3 ps at SS, hold +7.2 ps at FF and no pin over the slew limit. No sign-off has been run on it yet, so `signoff/pending` still holds the slew row of V006.
+Signed off: nothing yet. The last full sign-off, V006 (on R007, commit 8846d01), passes 26 checks and meets setup and hold at every corner in both modes, and misses slew at SS on 5 pins. Since then the RTL changed once after freeze (the alignment entry clock gates are enabled from registers, commit dd25f53, with review rows R23 to R26), the clock tree stage cut the hold cells after its repair from 13,459 to 5,457 (run H001), and the final stage ends with Vt swaps on the extraction of the final wires, which on R007 took the flow's WNS from -0.8 to +12.6 ps and the slew pins from 5 to 0 (run R008). The base was rebuilt from these changes (run R009): 82,080 cells with 7,730 hold cells, 0 routing violations, and on the flow's own extraction WNS +12.3 ps at SS, hold +7.2 ps at FF and no pin over the slew limit. No sign-off has been run on it. A rebuild from a clean checkout (commit e172c2e) repeated R009's figures through global route (clock tree WNS -31.4 ps, global route WNS -23.3 ps and 0 overflow) and was still in detailed routing when this status was written, so the base's sign-off and its netlist freeze are still to come. `signoff/pending` holds no row for the base.
 
-Known weaknesses: one mutant survives (bank 7's read flag reset to 1 makes the bank capture one word in the cycle after reset, seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low, where the interface defines nothing), and no test covers it. The `drc` check ran the deck on 105 of the die's 525 windows. The clock tree stage still holds the procedure that delays late entry clock gates, which no gate needs since commit dd25f53 (it inserts nothing).
+Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 and E002, below).
 
-Open: the base's sign-off on the rebuilt database and its netlist freeze, then both ECO revisions in layout. ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run, and its guard adds about 29 ps to the grant loop before layout. ECO B (`eco/eco_b.patch`) passes all 12 testbench runs with its own testbench. Neither revision has a layout, an equivalence proof or a sign-off yet.
+ECO revisions: the build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place, and no revision has been built. The netlist change list is the step that fails. On the base's clock tree netlist `scripts/eco_patch.py` needs 2,192 added cells for ECO A and 1,626 for ECO B and is wrong on fresh vectors (run E001), because the base's flat synthesis leaves no few nets carrying the arbiter's grant decision or the generators' request column, and merges registers that the revisions need apart. Keeping those nets and registers through synthesis brings the best lists to 1,819 and 1,504 cells (run E002); a transplant onto the kept grant nets gives ECO A in 283 cells, while ECO B's clamp leaves no base net to patch at. Meeting the limit therefore needs a new base synthesis with those hooks (+2.9% cells, timing not measured), a hook-directed step in the generator, and ECO B's RTL change written to keep the base's nets, before the base's netlist freeze is declared. `make signoff` stops at the change list of each revision until then.
+
+ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; its layout, equivalence and the rest of its sign-off are not run.
 
 `make signoff` must be run with the same `THREADS` (8) and `ECO` as the stages it reuses: both are part of each stage's stamp, and another value rebuilds from that stage.
