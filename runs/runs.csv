@@ -31,3 +31,4 @@ M002,2026-12-23,e6b2236,model,,,,,,,,"ECO A guard: four readings all 5 of 8 agai
 R009,2026-12-23,aaa8d9f,6_final,12.3,0,7.2,0,0,12699,82080,"rebuilt base: 701,001 um routed, final repair 1,519 cells and 39 Vt swaps on the final wires, 7,730 hold cells; no sign-off yet"
 E001,2026-12-24,23df91a,netlist ECO,,,,,,,,"change lists on the 4_cts netlist: ECO A 2,192 and ECO B 1,626 added cells (limit 500), 84 and 28 endpoints wrong on fresh vectors; no revision built"
 E002,2026-12-24,23df91a,synthesis,,,,,,22516,71029,"ECO hooks at synthesis: best change lists ECO A 1,819 and ECO B 1,504 added cells (limit 500); scratch transplant on grant hooks gives ECO A 283 cells, ECO B 2,363; timing of the hooks not measured"
+R010,2026-12-24,e172c2e,5_3_fill,-23.3,-314,1.9,0,0,,,"clean-checkout rebuild: every stage through detailed route equals R009 (701,001 um, 0 violations); stopped before the final stage for time"
