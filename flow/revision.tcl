@@ -460,18 +460,19 @@ foreach name $pending {
 place_cells $added
 
 # global route and parasitics
-# A database read from disk holds no global routes, and the resizer needs them (see
-# flow/eco.tcl), so the block is routed globally once, new cells included. It comes after the
-# edits because the estimator refuses to repair after netlist changes that it did not make
-# (EST-0104). The base's extraction of its final wires then stands for every net that the
-# revision leaves alone, and the changed nets get a placement estimate over it.
+# A database read from disk holds no global routes, and the incremental router needs them, so
+# the block is routed globally once, new cells included. It comes after the edits because the
+# estimator refuses to repair after netlist changes that it did not make (EST-0104). The
+# resizer estimates from placement: with global-route estimates, repair_design stopped on an
+# untouched net of the routed block (RSZ-0074, a route to 1 of 13 pins). The base's extraction
+# of its final wires then stands for every net that the revision leaves alone.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion $reports/6_revision_congestion.rpt
 file delete -force $congestion
 global_route -allow_congestion -congestion_report_file $congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $base/6_final.spef
 }
@@ -583,6 +584,13 @@ foreach inst [$block getInsts] {
   }
   if {[dict exists $start $name] &&
       [lrange [dict get $start $name] 0 2] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  # A Vt swap in place keeps every pin shape, so its wires stay, clock pins included.
+  if {[dict exists $start $name] &&
+      [lrange [dict get $start $name] 1 2] eq [list [$inst getLocation] [$inst getOrient]] &&
+      [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $start $name] 0] {}] eq
+      [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]} {
     continue
   }
   foreach iterm [$inst getITerms] {
