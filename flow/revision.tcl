@@ -548,14 +548,25 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_
 }
 hold_clock_tree 0
 
+# A cell that the repair only swapped to another Vt keeps its place and stays locked, so that a
+# register's clock pin, and the leaf net behind it, does not move.
 set repaired {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend repaired $name
+  if {[dict exists $before_repair $name] && [dict get $before_repair $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
   }
+  if {[dict exists $before_repair $name] &&
+      [lindex [dict get $before_repair $name] 1] eq [$inst getLocation] &&
+      [regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $before_repair $name] 0] {}] eq
+      [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]} {
+    incr swapped
+    continue
+  }
+  lappend repaired $name
 }
-puts "revision: repair changed [llength $repaired] cells"
+puts "revision: repair changed [expr {[llength $repaired] + $swapped}] cells, $swapped of them by a Vt swap in place"
 place_cells $repaired
 
 # fillers again, where the placed cells left gaps
