@@ -556,7 +556,7 @@ Sign-off
 
 Sign-off is the installed command ``signoff``, configured in ``signoff/ptm.toml`` for the base and with the locked limits of ``signoff/ptm.limits.toml``. It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics and 5% OCV, port budgets and skew at the port registers, slew, capacitance and fanout, placement, routing, the power grid, static IR drop, DRC and LVS. The project writes no copy, wrapper or test of these checks.
 
-CI runs ``signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants`` on every landing. It also runs the flow through global placement and ``signoff run --early`` on the placed database. ``make signoff`` rebuilds the base from a clean checkout to GDS and runs the command and the project's own scripts on it; the ECO revisions join it when they are built. The design is signed off when one such run gives SIGNOFF PASS for every revision and those scripts pass. Until then each miss stands in ``signoff/pending`` with its figure.
+CI runs ``signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants`` on every landing. It also runs the flow through global placement and ``signoff run --early`` on the placed database. ``make signoff`` rebuilds the base from a clean checkout to GDS and runs the command and the project's own scripts on it, then builds each ECO revision from the base's final database and signs it off the same way inside its patched copy. The design is signed off when one such run gives SIGNOFF PASS for every revision and those scripts pass. Until then each miss stands in ``signoff/pending`` with its figure.
 
 The project's own scripts cover what the command does not measure:
 
