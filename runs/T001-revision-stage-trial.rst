@@ -19,4 +19,8 @@ T001: revision stage on the routed base, with a hand-made change list
      - routing
      - the same stop, after a first fix that kept the wires of Vt-swapped cells; the legalizer still moved the swapped register. Cells that repair only swaps to another Vt are now left locked in place.
 
-The stage's clock check did its job in trials 2 and 3. Not reached in these trials: the incremental global and detailed route, fill, extraction, the Vt swaps and the outputs, so nothing after placement is tested on a routed database. A fourth trial with the last fix was started but had not reached routing when this record was written.
+   * - 4
+     - routing
+     - with Vt-swapped cells locked: repair changed 779 cells, 123 of them by a Vt swap in place, and 656 cells were placed; 1,336 nets to route, 5 of them counted as clock leaves that gained a register although the list adds one register. The clock check stopped the stage again on ``clknet_leaf_460_clk_regs``. The cause is not yet found: the count of five leaves points at the stage's own bookkeeping of changed clock nets rather than at the placement.
+
+The stage's clock check stopped every trial that reached routing before any clock wire was removed. Not reached in these trials: the incremental global and detailed route, fill, extraction, the Vt swaps and the outputs, so nothing after repair and placement is tested on a routed database.

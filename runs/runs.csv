@@ -32,4 +32,4 @@ R009,2026-12-23,aaa8d9f,6_final,12.3,0,7.2,0,0,12699,82080,"rebuilt base: 701,00
 E001,2026-12-24,23df91a,netlist ECO,,,,,,,,"change lists on the 4_cts netlist: ECO A 2,192 and ECO B 1,626 added cells (limit 500), 84 and 28 endpoints wrong on fresh vectors; no revision built"
 E002,2026-12-24,23df91a,synthesis,,,,,,22516,71029,"ECO hooks at synthesis: best change lists ECO A 1,819 and ECO B 1,504 added cells (limit 500); scratch transplant on grant hooks gives ECO A 283 cells, ECO B 2,363; timing of the hooks not measured"
 R010,2026-12-24,e172c2e,5_3_fill,-23.3,-314,1.9,0,0,,,"clean-checkout rebuild: every stage through detailed route equals R009 (701,001 um, 0 violations); stopped before the final stage for time"
-T001,2026-12-24,9dd420e,revision stage,,,,,,,,"revision stage on R010 5_3_fill with a hand-made change list: edits, chains, placement and repair run; stopped at routing by its clock check (a Vt-swapped register moved), fixed; routing not reached"
+T001,2026-12-24,9dd420e,revision stage,,,,,,,,"revision stage on R010 5_3_fill with a hand-made change list: edits, chains, placement and repair run; stopped at routing by its clock check in three trials, two causes fixed, one open; routing not reached"
