@@ -82,7 +82,7 @@ Signed off: nothing yet. The last full sign-off, V006 (on R007, commit 8846d01),
 
 Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 and E002, below).
 
-ECO revisions: the build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place, and no revision has been built. The netlist change list is the step that fails. On the base's clock tree netlist `scripts/eco_patch.py` needs 2,192 added cells for ECO A and 1,626 for ECO B and is wrong on fresh vectors (run E001), because the base's flat synthesis leaves no few nets carrying the arbiter's grant decision or the generators' request column, and merges registers that the revisions need apart. Keeping those nets and registers through synthesis brings the best lists to 1,819 and 1,504 cells (run E002); a transplant onto the kept grant nets gives ECO A in 283 cells, while ECO B's clamp leaves no base net to patch at. Meeting the limit therefore needs a new base synthesis with those hooks (+2.9% cells, timing not measured), a hook-directed step in the generator, and ECO B's RTL change written to keep the base's nets, before the base's netlist freeze is declared. `make signoff` stops at the change list of each revision until then. The layout stage itself was tried on the routed base with a hand-made change list (run T001): its edits, chain stitching, placement and repair run, and routing, extraction and its outputs are not yet tested.
+ECO revisions: the build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place, and no revision has been built. The netlist change list is the step that fails. On the base's clock tree netlist `scripts/eco_patch.py` needs 2,192 added cells for ECO A and 1,626 for ECO B and is wrong on fresh vectors (run E001), because the base's flat synthesis leaves no few nets carrying the arbiter's grant decision or the generators' request column, and merges registers that the revisions need apart. Keeping those nets and registers through synthesis brings the best lists to 1,819 and 1,504 cells (run E002); a transplant onto the kept grant nets gives ECO A in 283 cells, while ECO B's clamp leaves no base net to patch at. Meeting the limit therefore needs a new base synthesis with those hooks (+2.9% cells, timing not measured), a hook-directed step in the generator, and ECO B's RTL change written to keep the base's nets, before the base's netlist freeze is declared. `make signoff` stops at the change list of each revision until then. The layout stage itself was tried on the routed base with a hand-made change list (run T001): its edits, chain stitching, placement and repair run, its own clock check still stops it before routing (one cause open), and routing, extraction and its outputs are not yet tested.
 
 ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; its layout, equivalence and the rest of its sign-off are not run.
 
