@@ -185,8 +185,9 @@ signoff:
 # whose own build/ptm holds the patched RTL's synthesis and the layout that starts from the base's
 # final database. The base's files stay as they are. The revisions' routes run one after another.
 REVISIONS := eco_a eco_b
-# the netlist change is checked by simulation here and proved by sign-off's equivalence check
-ECO_PATCH_ARGS ?= --no-proof
+# The change list is proved by the generator's own equivalence rounds and again by sign-off. It
+# goes on past 500 added cells, because sign-off's frozen goal judges that count.
+ECO_PATCH_ARGS ?= --past-limit --rounds 4
 revision_build = build/$(1)/build/ptm
 REVISION_CHECKS ?= check-floorplan check-scan-shift check-fourstate check-fourstate-netlist check-slvt \
   check-macros check-macros-selftest
@@ -199,7 +200,7 @@ $(addprefix revision-,$(REVISIONS)): revision-%: $(STAMPS)/gds
 	@eco/apply.sh $* build/$*
 	@mkdir -p $(call revision_build,$*)/reports $(call revision_build,$*)/logs
 	@$(MAKE) --no-print-directory -C build/$* synth BUILD=build/ptm THREADS=$(THREADS)
-	@$(STAGE) $*-patch $(call revision_build,$*)/stamps/patch $(call revision_build,$*)/logs/patch.log "$(THREADS)" \
+	@$(STAGE) $*-patch $(call revision_build,$*)/stamps/patch $(call revision_build,$*)/logs/patch.log "$(ECO_PATCH_ARGS)" \
 	  "$(call revision_build,$*)/eco/changes.txt" \
 	  $(BUILD)/6_final.v $(call revision_build,$*)/synth/ptm.v scripts/eco_patch.py -- \
 	  python3 scripts/eco_patch.py patch $(ECO_PATCH_ARGS) --base $(BUILD)/6_final.v \

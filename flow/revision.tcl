@@ -537,8 +537,28 @@ foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Registers stay dont-touch through the design and setup repair, because a register that is
+# resized cannot keep its place, and its clock leaf would then be rerouted. The hold repair only
+# inserts buffers, so they are free again for it.
+set sinks {}
+foreach name $clock_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![dict exists $start_clock_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend sinks $inst
+    }
+  }
+}
+foreach inst $sinks {
+  $inst setDoNotTouch 1
+}
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10
+foreach inst $sinks {
+  $inst setDoNotTouch 0
+}
+puts "revision: [llength $sinks] clock sinks held through the design and setup repair"
 # the hold repair stops at its buffer limit with an error (RSZ-0060), as in the global route stage
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 1} message]} {
   if {![string match *RSZ-0060* $message]} {
@@ -585,8 +605,10 @@ check_placement -verbose
 # Only nets whose pins changed or whose cells moved lose their wires, and the detailed router
 # routes those alone. A leaf clock net that gained a register is among them.
 set reroute [dict create]
+set reroute_why [dict create]
 foreach net [changed_nets] {
   dict set reroute [$net getName] $net
+  dict set reroute_why [$net getName] "its pins changed"
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -608,6 +630,13 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set reroute [$net getName] $net
+      if {![dict exists $reroute_why [$net getName]]} {
+        if {[dict exists $start $name]} {
+          dict set reroute_why [$net getName] "$name changed from [lrange [dict get $start $name] 0 2] to [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]"
+        } else {
+          dict set reroute_why [$net getName] "$name is new ([[$inst getMaster] getName])"
+        }
+      }
     }
   }
 }
@@ -622,10 +651,15 @@ dict for {name net} $reroute {
   }
 }
 puts "revision: [dict size $reroute] nets to route, [llength $clock_rerouted] of them clock leaves that gained a register"
+set unexplained 0
 foreach name $clock_rerouted {
+  puts "revision: clock net $name is rerouted: [dict get $reroute_why $name]"
   if {[lsearch -exact $new_leaves $name] < 0} {
-    error "revision: clock net $name changed without a new register on it"
+    incr unexplained
   }
+}
+if {$unexplained} {
+  error "revision: $unexplained clock nets changed without a new register on them"
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion] > 0} {

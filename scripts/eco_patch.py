@@ -2216,6 +2216,8 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--limit", type=int, default=500, help="most cells that the patch may add")
+    parser.add_argument("--past-limit", action="store_true",
+                        help="go on past the limit, for a sign-off that judges the count itself")
     parser.add_argument("--search-pins", type=int, default=120, help="fan-in pins tried for each wrong endpoint")
     parser.add_argument("--liberty-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM"))
     parser.add_argument("--proof-timeout", type=int, default=7200)
@@ -2305,8 +2307,10 @@ def main():
             log(f"eco: {agreement}, {time.time() - start:.0f} s, "
                 f"{resource.getrusage(resource.RUSAGE_SELF).ru_maxrss >> 10} MB")
             if added > options.limit:
-                log(f"eco: FAIL, {added} added cells exceed the limit of {options.limit}")
-                return 1
+                if not options.past_limit:
+                    log(f"eco: FAIL, {added} added cells exceed the limit of {options.limit}")
+                    return 1
+                log(f"eco: {added} added cells exceed the limit of {options.limit}, and the patch goes on")
             if differing:
                 names = {key[1] for key in differing}
                 if round == options.rounds or not names - strict:
