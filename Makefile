@@ -188,6 +188,8 @@ REVISIONS := eco_a eco_b
 # The change list is proved by the generator's own equivalence rounds and again by sign-off. It
 # goes on past 500 added cells, because sign-off's frozen goal judges that count.
 ECO_PATCH_ARGS ?= --past-limit --rounds 4
+# eco/REVISION.cones, where it exists, lists the registers whose new cones earlier rounds copied
+# (copied.txt of the generator), so that the build starts from the round that they reached
 revision_build = build/$(1)/build/ptm
 REVISION_CHECKS ?= check-floorplan check-scan-shift check-fourstate check-fourstate-netlist check-slvt \
   check-macros check-macros-selftest
@@ -202,8 +204,8 @@ $(addprefix revision-,$(REVISIONS)): revision-%: $(STAMPS)/gds
 	@$(MAKE) --no-print-directory -C build/$* synth BUILD=build/ptm THREADS=$(THREADS)
 	@$(STAGE) $*-patch $(call revision_build,$*)/stamps/patch $(call revision_build,$*)/logs/patch.log "$(ECO_PATCH_ARGS)" \
 	  "$(call revision_build,$*)/eco/changes.txt" \
-	  $(BUILD)/6_final.v $(call revision_build,$*)/synth/ptm.v scripts/eco_patch.py -- \
-	  python3 scripts/eco_patch.py patch $(ECO_PATCH_ARGS) --base $(BUILD)/6_final.v \
+	  $(BUILD)/6_final.v $(call revision_build,$*)/synth/ptm.v scripts/eco_patch.py $(wildcard eco/$*.cones) -- \
+	  python3 scripts/eco_patch.py patch $(ECO_PATCH_ARGS) $(if $(wildcard eco/$*.cones),--copy eco/$*.cones) --base $(BUILD)/6_final.v \
 	  --new $(call revision_build,$*)/synth/ptm.v --out $(call revision_build,$*)/eco
 	@grep "^eco:\|^simulation:" $(call revision_build,$*)/logs/patch.log
 	@cp $(BUILD)/6_final.def $(call revision_build,$*)/start.def

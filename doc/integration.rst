@@ -106,7 +106,23 @@ Scan
 
 Each instance has nine scan chains, on ``scan_in[8:0]`` and ``scan_out[8:0]``. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``hclk``, so no chain crosses clock domains. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and capture with ``test_mode`` at 1, which holds the internal resets inactive and enables the clock gates.
 
-The scan cells are ``SDFHx*`` flip-flops, which have only an inverting output, and each chain is stitched from ``QN`` to the next ``SI``. The data is therefore inverted at every flip-flop, and a bit comes out of a chain inverted when the number of flip-flops it passes is odd. The chain lengths are not yet measured. They are delivered with each revision's scan definition, and they can differ between the base and the ECO revisions, because new flip-flops join existing chains.
+The scan cells are ``SDFHx*`` flip-flops, which have only an inverting output, and each chain is stitched from ``QN`` to the next ``SI``. The data is therefore inverted at every flip-flop, and a bit comes out of a chain inverted when the number of flip-flops it passes is odd. The chain lengths of the base are given below, as the clock tree stage of run R010 wrote them in its chain report. They are delivered with each revision's scan definition, and a revision's chains can be longer than the base's, because its new flip-flops join existing chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops in each
+   * - 0 to 2, 4 to 6
+     - ``clk``
+     - 1,947
+   * - 3 and 7
+     - ``clk``
+     - 1,948
+   * - 8
+     - ``hclk``
+     - 407
 
 Deliverables
 ------------

@@ -33,3 +33,4 @@ E001,2026-12-24,23df91a,netlist ECO,,,,,,,,"change lists on the 4_cts netlist: E
 E002,2026-12-24,23df91a,synthesis,,,,,,22516,71029,"ECO hooks at synthesis: best change lists ECO A 1,819 and ECO B 1,504 added cells (limit 500); scratch transplant on grant hooks gives ECO A 283 cells, ECO B 2,363; timing of the hooks not measured"
 R010,2026-12-24,e172c2e,5_3_fill,-23.3,-314,1.9,0,0,,,"clean-checkout rebuild: every stage through detailed route equals R009 (701,001 um, 0 violations); stopped before the final stage for time"
 T001,2026-12-24,9dd420e,revision stage,,,,,,,,"revision stage on R010 5_3_fill with a hand-made change list: edits, chains, placement and repair run; stopped at routing by its clock check in three trials, two causes fixed, one open; routing not reached"
+E003,2026-12-24,ddfd845,change list,,,,,,,,"change lists in rounds from E001's cone lists: ECO A 5,070 and ECO B 3,145 added cells, both agree on build and fresh vectors; equiv_simple leaves 71 ECO B registers unproven"

@@ -2263,6 +2263,8 @@ def main():
             with open(options.copy) as file:
                 for line in file:
                     words = line.split()
+                    if not words or words[0].startswith("#"):
+                        continue
                     if len(words) != 2 or words[0] not in ("copy", "strict"):
                         raise EcoError(f"{options.copy}: cannot read '{line.rstrip()}'")
                     (strict if words[0] == "strict" else copied).add(words[1])

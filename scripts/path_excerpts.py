@@ -3,7 +3,7 @@
 
 Reads OUT/timing/MODE/CORNER/setup.rpt and hold.rpt, as the sign-off command writes them, and
 prints, for each, the path with the least slack over all its path groups: start, end, group,
-the clock pin arrivals and the data arrival, and the slack. A report that is missing, or one in
+the clock pin arrivals, every pin of the data path with its cell, the data arrival, and the slack. A report that is missing, or one in
 which no path with a slack can be read, is an error (exit 1), never an empty excerpt.
 
     python3 scripts/path_excerpts.py build/signoff_full > runs/V002-paths.txt
@@ -23,14 +23,42 @@ def paths(text):
         yield float(slack.group(1)), "Startpoint: " + chunk
 
 
+def data_path(lines, start):
+    # the launch point is the startpoint's clock pin or its input port, and every pin after it up
+    # to the data arrival belongs to the data path
+    first = None
+    for index, line in enumerate(lines):
+        if "data arrival time" in line:
+            if first is None:
+                raise ValueError(f"no launch point of {start} before the data arrival")
+            return [line.strip() for line in lines[first:index] if re.search(r"\S+ \([^()]+\)\s*$", line)]
+        words = line.split()
+        if first is None and any(word == start or word.startswith(start + "/") for word in words):
+            first = index
+    raise ValueError("no data arrival time in the path")
+
+
 def summary(path):
     lines = path.splitlines()
+    start = lines[0].split()[1]
     keep = []
+    launch = data_path(lines, start)
+    in_launch = False
     for line in lines:
         s = line.strip()
         if s.startswith(("Startpoint:", "Endpoint:", "Path Group:", "Path Type:")):
             keep.append(s)
-        elif re.search(r"/CLK \(|/clk \(", s) or "data arrival time" in s or "data required time" in s \
+        elif launch and s == launch[0] and not in_launch:
+            in_launch = True
+            keep += ["   " + re.sub(r"\s+", " ", pin) for pin in launch]
+        elif re.search(r"/CLK \(|/clk \(", s) and not in_launch:
+            keep.append("   " + re.sub(r"\s+", " ", s))
+        elif "data arrival time" in s:
+            in_launch = False
+            keep.append("   " + re.sub(r"\s+", " ", s))
+        elif in_launch:
+            continue
+        elif re.search(r"/CLK \(|/clk \(", s) or "data required time" in s \
                 or "slack (" in s or "clock reconvergence" in s or "uncertainty" in s or "library" in s:
             keep.append("   " + re.sub(r"\s+", " ", s))
     out, seen = [], set()
