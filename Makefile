@@ -185,9 +185,10 @@ signoff:
 # whose own build/ptm holds the patched RTL's synthesis and the layout that starts from the base's
 # final database. The base's files stay as they are. The revisions' routes run one after another.
 REVISIONS := eco_a eco_b
-# The change list is proved by the generator's own equivalence rounds and again by sign-off. It
-# goes on past 500 added cells, because sign-off's frozen goal judges that count.
-ECO_PATCH_ARGS ?= --past-limit --rounds 4
+# The change list is checked by simulation on build and fresh vectors here, and proved by
+# sign-off's equivalence check, because the generator's own proof cannot follow merged registers
+# (run E003). It goes on past 500 added cells, since sign-off's frozen goal judges that count.
+ECO_PATCH_ARGS ?= --no-proof --past-limit --rounds 4
 # eco/REVISION.cones, where it exists, lists the registers whose new cones earlier rounds copied
 # (copied.txt of the generator), so that the build starts from the round that they reached
 revision_build = build/$(1)/build/ptm
