@@ -71,7 +71,26 @@ Budgets count from the mean arrival of the block's clock at its port registers. 
 
 The inputs are timed as driven by ``BUFx2_ASAP7_75t_R``. A weaker driver or a larger load than the table gives invalidates the budget, and the SoC then adds a buffer at the boundary. No output of the stream input or of a read port depends combinationally on an input of the same interface, so each link is a register-to-register path split between the block and its neighbour. ``hreadyout`` is held high, and ``hresp`` is always OKAY.
 
-The block's clock insertion delay to its port registers is not yet measured. It is delivered with the timing reports of each revision, and the SoC's clock tree balances the image signal processor's and the engines' registers against it.
+The block's clock insertion delay to its port registers, as sign-off measured it on the base (run V007), is the mean arrival given below. The SoC's clock tree balances the image signal processor's and the engines' registers against it, and each revision's timing reports give its own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - largest deviation of a port register at SS
+   * - ``clk``
+     - 402.1 ps
+     - 300.0 ps
+     - 242.4 ps
+     - 26.1 ps
+   * - ``hclk``
+     - 208.4 ps
+     - 150.0 ps
+     - 117.9 ps
+     - 8.2 ps
 
 Outline, pins and keep-out
 --------------------------

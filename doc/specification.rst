@@ -547,6 +547,13 @@ One RTL change was made after freeze, for the reason that run C001 gives:
 
 - The clock-gate enable of each alignment entry in ``gen_port[N].u_align`` was ``push`` (a row arrives and is not taken straight into the response register) and the write pointer, and ``push`` depends combinationally on ``rdN_rsp_ready`` through the output-free test. The port budget of 455 ps left too little for the gate's setup, so the clock tree stage delayed those gates' clocks by two to four tree buffers, and the registers behind them, clocked up to 77 ps after the mean arrival at SS, needed 6,919 hold cells on their scan inputs, 37.5% of all hold cells in the final netlist of run R007. The enable is now the registered row valid and the write pointer: the entry at the write pointer takes every arriving row, and the pointer still moves only on a push. Without a push the queue's store is empty, so the entry written is a free one and the queue's contents, outputs and latencies are those of the frozen RTL. The port protocol and the queue depth are unchanged.
 
+Base netlist freeze
+~~~~~~~~~~~~~~~~~~~
+
+The base's netlist and database are frozen as of commit e172c2e, whose RTL and flow scripts ``make`` rebuilt from a clean checkout at 8 threads in run R010, and which sign-off passed in run V007. The final netlist has 82,080 cells, fill and taps aside, with 12,698.6 um2 of cell area, 7,730 hold cells and 169 SLVT cells, and the synthesized netlist 69,037 cells. Both ECO revisions start from that build's final database (``build/ptm/6_final.odb``, copied to ``start.odb`` of each revision). From here on the base's RTL, constraints and flow stage scripts stay as they are, and the revisions change only their own files (``eco/``, ``flow/revision.tcl``, ``flow/revision_chains.tcl``, ``scripts/eco_patch.py`` and their sign-off configurations).
+
+The freeze leaves out the synthesis hooks measured in run E002, which would have kept the grant decision and the request column as nets and kept apart the registers that the revisions need. Without them both change lists are over the 500-cell limit (run E003).
+
 One weakness of the RTL is known and is carried by the flow:
 
 - The read-port request inputs reach ``gen_port[N].u_agu.limits`` in the cycle they arrive. With the port budget counted from the mean clock arrival, these are the longest port paths at every stage (runs P001, C001, G002, G004). At sign-off they missed by 27.6 ps at SS before the ECO stage's repair (run V004) and by 14.6 ps after it (run V005), and passed with 0.5 ps to spare once the constraints were read on the extraction (run V006).

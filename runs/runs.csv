@@ -31,6 +31,8 @@ M002,2026-12-23,e6b2236,model,,,,,,,,"ECO A guard: four readings all 5 of 8 agai
 R009,2026-12-23,aaa8d9f,6_final,12.3,0,7.2,0,0,12699,82080,"rebuilt base: 701,001 um routed, final repair 1,519 cells and 39 Vt swaps on the final wires, 7,730 hold cells; no sign-off yet"
 E001,2026-12-24,23df91a,netlist ECO,,,,,,,,"change lists on the 4_cts netlist: ECO A 2,192 and ECO B 1,626 added cells (limit 500), 84 and 28 endpoints wrong on fresh vectors; no revision built"
 E002,2026-12-24,23df91a,synthesis,,,,,,22516,71029,"ECO hooks at synthesis: best change lists ECO A 1,819 and ECO B 1,504 added cells (limit 500); scratch transplant on grant hooks gives ECO A 283 cells, ECO B 2,363; timing of the hooks not measured"
-R010,2026-12-24,e172c2e,5_3_fill,-23.3,-314,1.9,0,0,,,"clean-checkout rebuild: every stage through detailed route equals R009 (701,001 um, 0 violations); stopped before the final stage for time"
+R010,2026-12-24,e172c2e,6_final,12.3,0,7.2,0,0,12699,82080,"clean-checkout rebuild: every stage equals R009 (701,001 um, 0 violations; final 1,519 cells changed, 39 Vt swaps); final and GDS run after a stop before the final stage"
 T001,2026-12-24,9dd420e,revision stage,,,,,,,,"revision stage on R010 5_3_fill with a hand-made change list: edits, chains, placement and repair run; stopped at routing by its clock check in three trials, two causes fixed, one open; routing not reached"
 E003,2026-12-24,ddfd845,change list,,,,,,,,"change lists in rounds from E001's cone lists: ECO A 5,070 and ECO B 3,145 added cells, both agree on build and fresh vectors; equiv_simple leaves 71 ECO B registers unproven"
+V007,2026-12-24,e172c2e,signoff,10.7,0,7.2,,0,12699,82080,"full sign-off on R010 from a clean checkout: SIGNOFF PASS ptm-base, 28 passed; slew SS 0 pins (worst 309.6 ps); own checks pass"
+T002,2026-12-24,881790f,revision stage,,,,,,,,"make revision-eco_b on the R010 base: change list 3,145 added cells, agrees on fresh vectors; layout stage stopped at placement: new cell eco_68 connects to no placed cell"

@@ -33,6 +33,8 @@ def data_path(lines, start):
                 raise ValueError(f"no launch point of {start} before the data arrival")
             return [line.strip() for line in lines[first:index] if re.search(r"\S+ \([^()]+\)\s*$", line)]
         words = line.split()
+        if line.strip().startswith(("Startpoint:", "Endpoint:")):
+            continue
         if first is None and any(word == start or word.startswith(start + "/") for word in words):
             first = index
     raise ValueError("no data arrival time in the path")

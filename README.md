@@ -2,34 +2,34 @@
 
 Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vision SoC. It stores a luma stripe up to 960 pixels wide as four octaves in sixteen SRAM banks and serves 8x8 windows, each with its parent window, to four feature engines, implemented flat in ASAP7 at 1.1 GHz with two functional ECO revisions.
 
-![Routed ptm block after the final stage, run R009](runs/images/ptm_final.png)
+![Routed ptm block after the final stage, run R010](runs/images/ptm_final.png)
 
-The design is not signed off. The base has been taken from the frozen RTL through scan, clock tree, global and detailed routing, fill, the final stage with its ECO repair and GDS, and the latest full sign-off run in both modes (V006) passes 26 checks, DRC, LVS, routing and IR drop among them, and meets setup and hold at every corner in both modes (setup +0.5 ps at SS). Its one miss was slew at SS (5 pins, worst 331.1 ps), whose cause the final stage's Vt swaps on the final wires now address (runs R008 and R009). The targets table gives V006's figures, which come from the RTL and flow of commit 8846d01. Since then the alignment entry clock gates are enabled from registers (commit dd25f53), the clock tree stage orders the scan chains by clock leaf and clocks the SRAMs one tree buffer above their registers' leaf (run H001), and the final stage ends with Vt swaps on the extraction of the final wires (run R008); the base was rebuilt from those changes (run R009), and no sign-off has yet been run on it. The RTL is frozen (commit 127ca48: 68,814 cells plus 18 SRAMs, die 246.888 x 205.740 um at 45.94% starting utilization; see RTL freeze in the specification). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner are in `runs/V005-paths.txt`.
+The base is signed off: one `make signoff-base THREADS=8` from a clean checkout of commit e172c2e (run R010) gave SIGNOFF PASS for `ptm-base` with 28 checks passed and `signoff/pending` empty, and the project's own checks passed on the same database (run V007). The base's netlist is frozen at that commit (see Base netlist freeze in the specification). The two ECO revisions are not signed off: their change lists are over the limit of 500 cells and the revision layout stage does not yet complete (runs E003 and T002). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner, with every pin of the data path, are in `runs/V007-paths.txt`.
 
 ## Targets and results
 
-Timing is the sign-off's, on the routed block with its own extraction, 5% derates and the specification's uncertainty (run V006, on the final stage's ECO repair R007 at commit 8846d01). Figures that involve the SRAM rest on its typical view.
+Timing is the sign-off's, on the routed block with its own extraction, 5% derates and the specification's uncertainty (run V007, on the clean-checkout rebuild R010 of commit e172c2e). Figures that involve the SRAM rest on its typical view.
 
 | target | value | measured | run |
 |---|---|---|---|
-| core clock, func setup | 909 ps at SS 0.63 V 100 C, 5% OCV | SS +0.5 ps (`gen_port[3].u_agu.lane_banks[9]_reg` to `gen_bank[11].u_bank.command_enable_reg`); TT +96.5 ps; FF +145.4 ps | V006 |
-| hold, func | every corner | SS +18.0 ps; TT +6.9 ps; FF +2.7 ps | V006 |
-| scan shift, shift mode | 10 ns | setup SS +417.2 ps, TT +543.6 ps, FF +616.3 ps; hold as in func | V006 |
-| register clock | 2.5 ns, asynchronous | timed in func with `clk`; port registers of `hclk` within 10.0 ps of the mean at SS (at most 125 ps) | V006 |
-| output budgets, func | stream 364 ps, read ports 455 ps, AHB and `irq` 1.1 ns | output setup SS +79.8 ps (worst `rd0_req_ready`), output hold FF +37.7 ps | V006 |
-| input budgets, func | as above | inputs are timed in setup/func: the read-port requests into `u_agu.limits` are the worst setup paths at TT (+96.5 ps) and FF (+145.4 ps) | V006 |
-| port registers against the mean clock arrival | 5% of 909 ps (45.45 ps) | `clk` SS 36.2 ps, TT 27.8 ps, FF 23.4 ps | V006 |
-| clock-pin slew | 60 ps | 56.9 ps at TT | V006 |
-| slew | 320 ps | 5 pins over at SS (worst 331.1 ps at `_074085_/A2`); TT and FF pass | V006 |
-| grant rate, sustained sweep | each port at least 7 of every 8 cycles | 100.00%, 8 of 8 (input taken at 99.98% of half its peak rate) | V006 |
-| request to first data | at most 9 cycles | 8 | V006 |
-| window and parent | 8 cycles | 8 | V006 |
-| cells | at most 100,000 (the planned 50,000 is corrected to 68,814 at synthesis) | 68,814 after synthesis; 91,593 in the final netlist, fill and taps aside, of them 18,427 hold cells | V006, R007, H001 |
-| SLVT share | at most 32% of cells | 0.17% (155 of 91,593, from the ECO stage's repair) | V006 |
-| starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V006 |
-| static IR drop | at most 3% per rail | VDD 1.85%, VSS 2.21% (at the southwest line memory), at 164.8 mW on the workload | V006 |
-| routing and DRC | no marker | routing, DRC and LVS pass | V006 |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | no revision built: the netlist change lists need 2,192 (ECO A) and 1,626 (ECO B) added cells, 1,819 and 1,504 with hooks kept through synthesis; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | E001, E002, M002 |
+| core clock, func setup | 909 ps at SS 0.63 V 100 C, 5% OCV | SS +10.7 ps (`rd0_rsp_ready` to `rd0_rsp_data[7]_reg`); TT +116.9 ps; FF +171.5 ps | V007 |
+| hold, func | every corner | SS +19.9 ps; TT +13.9 ps; FF +7.2 ps | V007 |
+| scan shift, shift mode | 10 ns | setup SS +439.7 ps, TT +562.5 ps, FF +632.5 ps; hold as in func | V007 |
+| register clock | 2.5 ns, asynchronous | timed in func with `clk`; port registers of `hclk` within 8.2 ps of the mean at SS (at most 125 ps) | V007 |
+| output budgets, func | stream 364 ps, read ports 455 ps, AHB and `irq` 1.1 ns | output setup SS +32.7 ps (`u_core_reset.stage2_reg` to `rd0_rsp_valid`), output hold FF +48.5 ps | V007 |
+| input budgets, func | as above | inputs are timed in setup/func: `rd0_rsp_ready` into the response data registers is the worst SS path (+10.7 ps), and the read-port requests into `u_agu.limits` the worst at TT (+116.9 ps) and FF (+171.5 ps) | V007 |
+| port registers against the mean clock arrival | 5% of 909 ps (45.45 ps) | `clk` SS 26.1 ps, TT 22.4 ps, FF 23.8 ps | V007 |
+| clock-pin slew | 60 ps | 36.9 ps at TT | V007 |
+| slew | 320 ps | 0 pins over at any corner (worst 309.6 ps at SS, `place15198/A`) | V007 |
+| grant rate, sustained sweep | each port at least 7 of every 8 cycles | 100.00%, 8 of 8 (input taken at 99.98% of half its peak rate) | V007 |
+| request to first data | at most 9 cycles | 8 | V007 |
+| window and parent | 8 cycles | 8 | V007 |
+| cells | at most 100,000 (the planned 50,000 is corrected to 69,037 at synthesis) | 69,037 after synthesis; 82,080 in the final netlist, fill and taps aside, of them 7,730 hold cells | V007, R010 |
+| SLVT share | at most 32% of cells | 0.21% (169 of 82,080) | V007 |
+| starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V007 |
+| static IR drop | at most 3% per rail | VDD 1.70%, VSS 2.19% (at the southwest line memory), at 164.7 mW on the workload | V007 |
+| routing and DRC | no marker | routing, DRC and LVS pass | V007 |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | not built: the change lists that agree on every simulated vector add 5,070 (ECO A) and 3,145 (ECO B) cells; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | E003, T002, M002 |
 
 ## Documents
 
@@ -78,11 +78,11 @@ CI calls `.ci/run`. Build output goes to `build/`.
 
 Closed: the specification, interface and microarchitecture documents, the design review (R1 to R26), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%), the constraints of both modes, and the flow from synthesis to GDS (`make gds`) with the hand-off views (`make views`).
 
-Signed off: nothing yet. The last full sign-off, V006 (on R007, commit 8846d01), passes 26 checks and meets setup and hold at every corner in both modes, and misses slew at SS on 5 pins. Since then the RTL changed once after freeze (the alignment entry clock gates are enabled from registers, commit dd25f53, with review rows R23 to R26), the clock tree stage cut the hold cells after its repair from 13,459 to 5,457 (run H001), and the final stage ends with Vt swaps on the extraction of the final wires, which on R007 took the flow's WNS from -0.8 to +12.6 ps and the slew pins from 5 to 0 (run R008). The base was rebuilt from these changes (run R009): 82,080 cells with 7,730 hold cells, 0 routing violations, and on the flow's own extraction WNS +12.3 ps at SS, hold +7.2 ps at FF and no pin over the slew limit. No sign-off has been run on it. A rebuild from a clean checkout (commit e172c2e) repeated R009's figures through global route (clock tree WNS -31.4 ps, global route WNS -23.3 ps and 0 overflow) and was still in detailed routing when this status was written, so the base's sign-off and its netlist freeze are still to come. `signoff/pending` holds no row for the base.
+Signed off: the base. Run V007 gave SIGNOFF PASS for `ptm-base` (28 checks passed, `signoff/pending` empty) on the final database of run R010, which `make` rebuilt from a clean checkout of commit e172c2e at 8 threads, and the project's own checks passed on it (floorplan and chain rules, scan shift through all nine chains, four-state after reset on RTL and netlist, SLVT share). Slew at SS, the open class of V006, passes: the final stage swaps weak drivers to a faster Vt on the extraction of the final wires (runs R008 and R009). The hold cells fell from 18,427 (R007) to 7,730 with the registered alignment entry enables, the chains ordered by clock leaf and the SRAMs clocked one tree buffer above their registers' leaf (run H001). The setup margin at SS is 10.7 ps. Not run: `signoff run --release` on the base.
 
-Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 and E002, below).
+Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 to E003, below).
 
-ECO revisions: the build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place, and no revision has been built. The netlist change list is the step that fails. On the base's clock tree netlist `scripts/eco_patch.py` needs 2,192 added cells for ECO A and 1,626 for ECO B and is wrong on fresh vectors (run E001), because the base's flat synthesis leaves no few nets carrying the arbiter's grant decision or the generators' request column, and merges registers that the revisions need apart. Keeping those nets and registers through synthesis brings the best lists to 1,819 and 1,504 cells (run E002); a transplant onto the kept grant nets gives ECO A in 283 cells, while ECO B's clamp leaves no base net to patch at. Meeting the limit therefore needs a new base synthesis with those hooks (+2.9% cells, timing not measured), a hook-directed step in the generator, and ECO B's RTL change written to keep the base's nets, before the base's netlist freeze is declared. `make signoff` stops at the change list of each revision until then. The layout stage itself was tried on the routed base with a hand-made change list (run T001): its edits, chain stitching, placement and repair run, its own clock check still stops it before routing (one cause open), and routing, extraction and its outputs are not yet tested.
+ECO revisions: not built, so neither is signed off. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells. Started from the cone lists in `eco/`, `scripts/eco_patch.py` gives lists that agree with the new netlists on every build and fresh vector with 5,070 added cells for ECO A and 3,145 for ECO B (run E003), six to ten times the limit, because the base's flat synthesis leaves no few nets carrying the arbiter's grant decision or the generators' request column. The generator's own `equiv_simple` proof leaves 71 ECO B registers unproven, and sign-off's equivalence check was not reached. On the real base, `make revision-eco_b` stopped in the layout stage's placement, because a new cell of the list (`eco_68`) connects only to other new cells and the stage places each new cell at the centre of its placed neighbours (run T002). The stage's earlier clock-check stop (run T001) was a register resized by the repair, and registers are now dont-touch through the design and setup repair; that fix has not yet run on a change list. Routing, extraction and the outputs of the stage are not yet tested. `make signoff` therefore passes the base and stops at the layout stage of ECO B; ECO A's layout stage was not run.
 
 ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; its layout, equivalence and the rest of its sign-off are not run.
 
