@@ -298,14 +298,14 @@ proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc place_near_pins {inst} {
+proc place_near_pins {inst {fanout_limit 40}} {
   set sx 0.0
   set sy 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $::start_clock_nets [$net getName]] ||
-        [$net getITermCount] + [$net getBTermCount] > 40} {
+        [$net getITermCount] + [$net getBTermCount] > $fanout_limit} {
       continue
     }
     foreach other [$net getITerms] {
@@ -439,15 +439,22 @@ proc place_cells {names} {
   puts "revision: [dict size $moving] cells placed, [dict size $taken] fillers lifted around them and $restored put back"
 }
 
+# New cells whose neighbours are new as well are placed in later passes. A cell that meets the
+# placed design only on large nets (such as a tie to a wide select) takes those nets too.
 set pending $added
-for {set pass 0} {$pass < 10 && [llength $pending]} {incr pass} {
-  set waiting {}
-  foreach name $pending {
-    if {![place_near_pins [find_inst $name]]} {
-      lappend waiting $name
+foreach fanout_limit {40 100000} {
+  while {[llength $pending]} {
+    set waiting {}
+    foreach name $pending {
+      if {![place_near_pins [find_inst $name] $fanout_limit]} {
+        lappend waiting $name
+      }
     }
+    if {[llength $waiting] == [llength $pending]} {
+      break
+    }
+    set pending $waiting
   }
-  set pending $waiting
 }
 foreach name $pending {
   if {![dict exists $stitched $name]} {
