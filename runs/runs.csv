@@ -35,4 +35,4 @@ R010,2026-12-24,e172c2e,6_final,12.3,0,7.2,0,0,12699,82080,"clean-checkout rebui
 T001,2026-12-24,9dd420e,revision stage,,,,,,,,"revision stage on R010 5_3_fill with a hand-made change list: edits, chains, placement and repair run; stopped at routing by its clock check in three trials, two causes fixed, one open; routing not reached"
 E003,2026-12-24,ddfd845,change list,,,,,,,,"change lists in rounds from E001's cone lists: ECO A 5,070 and ECO B 3,145 added cells, both agree on build and fresh vectors; equiv_simple leaves 71 ECO B registers unproven"
 V007,2026-12-24,e172c2e,signoff,10.7,0,7.2,,0,12699,82080,"full sign-off on R010 from a clean checkout: SIGNOFF PASS ptm-base, 28 passed; slew SS 0 pins (worst 309.6 ps); own checks pass"
-T002,2026-12-24,881790f,revision stage,,,,,,,,"make revision-eco_b on the R010 base: change list 3,145 added cells, agrees on fresh vectors; layout stage stopped at placement: new cell eco_68 connects to no placed cell"
+T002,2026-12-24,699a79e,revision stage,-1883.5,-752950.5,-31.6,,,,,"make revision-eco_b on the R010 base: 3,145 added cells agree on fresh vectors; first start stopped at placement (eco_68), fixed; second start placed all cells, WNS -1883.5 ps after the edit, repair stopped on RSZ-3006 (dont-touch registers)"

@@ -82,7 +82,7 @@ Signed off: the base. Run V007 gave SIGNOFF PASS for `ptm-base` (28 checks passe
 
 Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 to E003, below).
 
-ECO revisions: not built, so neither is signed off. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells. Started from the cone lists in `eco/`, `scripts/eco_patch.py` gives lists that agree with the new netlists on every build and fresh vector with 5,070 added cells for ECO A and 3,145 for ECO B (run E003), six to ten times the limit, because the base's flat synthesis leaves no few nets carrying the arbiter's grant decision or the generators' request column. The generator's own `equiv_simple` proof leaves 71 ECO B registers unproven, and sign-off's equivalence check was not reached. On the real base, `make revision-eco_b` stopped in the layout stage's placement, because a new cell of the list (`eco_68`) connects only to other new cells and the stage places each new cell at the centre of its placed neighbours (run T002). The stage's earlier clock-check stop (run T001) was a register resized by the repair, and registers are now dont-touch through the design and setup repair; that fix has not yet run on a change list. Routing, extraction and the outputs of the stage are not yet tested. `make signoff` therefore passes the base and stops at the layout stage of ECO B; ECO A's layout stage was not run.
+ECO revisions: not built, so neither is signed off. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells. Started from the cone lists in `eco/`, `scripts/eco_patch.py` gives lists that agree with the new netlists on every build and fresh vector with 5,070 added cells for ECO A and 3,145 for ECO B (run E003), six to ten times the limit, because the base's flat synthesis leaves no few nets carrying the arbiter's grant decision or the generators' request column. The generator's own `equiv_simple` proof leaves 71 ECO B registers unproven, and sign-off's equivalence check was not reached. On the real base, `make revision-eco_b` first stopped in the layout stage's placement on a new cell that meets the placed design only on large nets, which is fixed, and then in the timing repair (run T002): after the edit the stage reads WNS -1,883.5 ps at SS, a figure whose paths were not read, and the design repair stops on RSZ-3006 because the registers are held dont-touch, the fix of the stage's earlier clock-check stop (run T001). Routing, extraction and the outputs of the stage are not yet tested. `make signoff` therefore passes the base and stops at the layout stage of ECO B; ECO A's layout stage was not run.
 
 ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; its layout, equivalence and the rest of its sign-off are not run.
 
