@@ -466,19 +466,18 @@ foreach name $pending {
 }
 place_cells $added
 
-# global route and parasitics
-# A database read from disk holds no global routes, and the incremental router needs them, so
-# the block is routed globally once, new cells included. It comes after the edits because the
-# estimator refuses to repair after netlist changes that it did not make (EST-0104). The
-# resizer estimates from placement: with global-route estimates, repair_design stopped on an
-# untouched net of the routed block (RSZ-0074, a route to 1 of 13 pins). The base's extraction
-# of its final wires then stands for every net that the revision leaves alone.
+# parasitics
+# The resizer estimates from placement: with global-route estimates, repair_design stopped on an
+# untouched net of the routed block (RSZ-0074, a route to 1 of 13 pins). The block is routed
+# globally only after the repair. With global routes in memory during the repair, its buffering
+# built load trees from them, and the setup repair of run T004 stopped on a net whose route
+# did not reach a pin (GRT-0703). The base's extraction of its final wires stands for every net
+# that the revision leaves alone.
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion $reports/6_revision_congestion.rpt
 file delete -force $congestion
-global_route -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $base/6_final.spef
@@ -553,7 +552,6 @@ set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
 
 # A register that the repair resizes cannot keep its place, and its clock leaf would then be
 # rerouted (run T001). Holding the registers dont-touch does not serve: the design repair stops
@@ -721,7 +719,9 @@ foreach name $clock_rerouted {
 if {$unexplained} {
   error "revision: $unexplained clock nets changed without a new register on them"
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+# The whole block is routed globally once, new and repaired cells included: the nets without
+# wires take their guides from it, and the retry below routes incrementally from it.
+global_route -allow_congestion -congestion_report_file $congestion
 if {[file exists $congestion] && [file size $congestion] > 0} {
   puts "revision: the global route left overflow, see $congestion"
 } else {
