@@ -2,7 +2,62 @@
 [frozen]
 start = "build/ptm/start.odb"
 keep = ["clock_tree", "outline", "pins", "pin_order"]
-reason = "the revision is a functional ECO of the frozen base: its clock tree, outline, pins and pin order stay as the base has them"
+# the change list's 52 new flip-flops, each on an existing leaf net of the tree beside a register of its logic
+except = [
+  "gen_port[0].u_agu.control_masked[20]_reg",
+  "gen_port[0].u_agu.control_masked[4]_reg",
+  "gen_port[0].u_agu.control_masked[6]_reg",
+  "gen_port[0].u_agu.control_stage[3][20]_reg",
+  "gen_port[0].u_agu.control_stage[4][20]_reg",
+  "gen_port[0].u_agu.control_stage[5][20]_reg",
+  "gen_port[0].u_agu.slot[120]_reg",
+  "gen_port[0].u_agu.slot[121]_reg",
+  "gen_port[0].u_agu.slot[193]_reg",
+  "gen_port[0].u_agu.slot[252]_reg",
+  "gen_port[0].u_agu.slot[253]_reg",
+  "gen_port[0].u_agu.slot[61]_reg",
+  "gen_port[0].u_align.control_q[20]_reg",
+  "gen_port[1].u_agu.control_masked[20]_reg",
+  "gen_port[1].u_agu.control_masked[4]_reg",
+  "gen_port[1].u_agu.control_masked[6]_reg",
+  "gen_port[1].u_agu.control_stage[3][20]_reg",
+  "gen_port[1].u_agu.control_stage[4][20]_reg",
+  "gen_port[1].u_agu.control_stage[5][20]_reg",
+  "gen_port[1].u_agu.slot[120]_reg",
+  "gen_port[1].u_agu.slot[121]_reg",
+  "gen_port[1].u_agu.slot[193]_reg",
+  "gen_port[1].u_agu.slot[252]_reg",
+  "gen_port[1].u_agu.slot[253]_reg",
+  "gen_port[1].u_agu.slot[61]_reg",
+  "gen_port[1].u_align.control_q[20]_reg",
+  "gen_port[2].u_agu.control_masked[20]_reg",
+  "gen_port[2].u_agu.control_masked[4]_reg",
+  "gen_port[2].u_agu.control_masked[6]_reg",
+  "gen_port[2].u_agu.control_stage[3][20]_reg",
+  "gen_port[2].u_agu.control_stage[4][20]_reg",
+  "gen_port[2].u_agu.control_stage[5][20]_reg",
+  "gen_port[2].u_agu.slot[120]_reg",
+  "gen_port[2].u_agu.slot[121]_reg",
+  "gen_port[2].u_agu.slot[193]_reg",
+  "gen_port[2].u_agu.slot[252]_reg",
+  "gen_port[2].u_agu.slot[253]_reg",
+  "gen_port[2].u_agu.slot[61]_reg",
+  "gen_port[2].u_align.control_q[20]_reg",
+  "gen_port[3].u_agu.control_masked[20]_reg",
+  "gen_port[3].u_agu.control_masked[4]_reg",
+  "gen_port[3].u_agu.control_masked[6]_reg",
+  "gen_port[3].u_agu.control_stage[3][20]_reg",
+  "gen_port[3].u_agu.control_stage[4][20]_reg",
+  "gen_port[3].u_agu.control_stage[5][20]_reg",
+  "gen_port[3].u_agu.slot[120]_reg",
+  "gen_port[3].u_agu.slot[121]_reg",
+  "gen_port[3].u_agu.slot[193]_reg",
+  "gen_port[3].u_agu.slot[252]_reg",
+  "gen_port[3].u_agu.slot[253]_reg",
+  "gen_port[3].u_agu.slot[61]_reg",
+  "gen_port[3].u_align.control_q[20]_reg",
+]
+reason = "the revision is a functional ECO of the frozen base: its clock tree, outline, pins and pin order stay as the base has them; the clock tree's sinks differ only by the 52 new flip-flops, which join existing leaf nets (the stage checks that no other clock net or tree cell changed)"
 
 [[goal]]
 figure = "eco_instances"
