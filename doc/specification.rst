@@ -552,7 +552,7 @@ Base netlist freeze
 
 The base's netlist and database are frozen as of commit e172c2e, whose RTL and flow scripts ``make`` rebuilt from a clean checkout at 8 threads in run R010, and which sign-off passed in run V007. The final netlist has 82,080 cells, fill and taps aside, with 12,698.6 um2 of cell area, 7,730 hold cells and 169 SLVT cells, and the synthesized netlist 69,037 cells. Both ECO revisions start from that build's final database (``build/ptm/6_final.odb``, copied to ``start.odb`` of each revision). From here on the base's RTL, constraints and flow stage scripts stay as they are, and the revisions change only their own files (``eco/``, ``flow/revision.tcl``, ``flow/revision_chains.tcl``, ``scripts/eco_patch.py`` and their sign-off configurations).
 
-The freeze leaves out the synthesis hooks measured in run E002, which would have kept the grant decision and the request column as nets and kept apart the registers that the revisions need. Without them both change lists are over the 500-cell limit (run E003).
+The freeze leaves out the synthesis hooks measured in run E002, which would have kept the grant decision and the request column as nets and kept apart the registers that the revisions need. Without them both change lists are over the 500-cell limit (run E003); the lists that pass sign-off's equivalence check add 4,340 cells (ECO B) and 6,886 (ECO A) (run T004).
 
 One weakness of the RTL is known and is carried by the flow:
 

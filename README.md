@@ -4,7 +4,7 @@ Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vi
 
 ![Routed ptm block after the final stage, run R010](runs/images/ptm_final.png)
 
-The base is signed off: one `make signoff-base THREADS=8` from a clean checkout of commit e172c2e (run R010) gave SIGNOFF PASS for `ptm-base` with 28 checks passed and `signoff/pending` empty, and the project's own checks passed on the same database (run V007). The base's netlist is frozen at that commit (see Base netlist freeze in the specification). The base's hand-off views are built (run W001). The two ECO revisions are not signed off: their change lists are over the limit of 500 cells, and the revision layout stage now places, repairs and globally routes ECO B but has not yet finished its detailed route (runs E003 and T003). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner, with every pin of the data path, are in `runs/V007-paths.txt`.
+The base is signed off: one `make signoff-base THREADS=8` from a clean checkout of commit e172c2e (run R010) gave SIGNOFF PASS for `ptm-base` with 28 checks passed and `signoff/pending` empty, and the project's own checks passed on the same database (run V007). The base's netlist is frozen at that commit (see Base netlist freeze in the specification). The base's hand-off views are built (run W001). The two ECO revisions are not signed off. Their change lists now pass sign-off's equivalence check against the patched RTL before layout, at 4,340 added cells for ECO B and 6,886 for ECO A against the limit of 500; ECO B's layout stage repairs to +7.8 ps at SS before its detailed route, which was still running at this record, in its first optimization iteration (run T004). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner, with every pin of the data path, are in `runs/V007-paths.txt`.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Timing is the sign-off's, on the routed block with its own extraction, 5% derate
 | starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V007 |
 | static IR drop | at most 3% per rail | VDD 1.70%, VSS 2.19% (at the southwest line memory), at 164.7 mW on the workload | V007 |
 | routing and DRC | no marker | routing, DRC and LVS pass | V007 |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | not built to GDS: the change lists that agree on every simulated vector add 5,942 (ECO A) and 3,244 (ECO B) cells; ECO B repairs to -11.6 ps at SS before its route with registers and clock tree in place; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | T003, M002 |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A); ECO B repairs to +7.8 ps at SS before its route with every register at its start cell and place and the clock tree untouched, its detailed route still running at this record; ECO A reads -1,372.1 ps after its design repair and gives 5 grants in the worst 8 cycles in the model and the testbench | T004, M002 |
 
 ## Documents
 
@@ -82,12 +82,12 @@ Closed: the specification, interface and microarchitecture documents, the design
 
 Signed off: the base. Run V007 gave SIGNOFF PASS for `ptm-base` (28 checks passed, `signoff/pending` empty) on the final database of run R010, which `make` rebuilt from a clean checkout of commit e172c2e at 8 threads, and the project's own checks passed on it (floorplan and chain rules, scan shift through all nine chains, four-state after reset on RTL and netlist, SLVT share). Slew at SS, the open class of V006, passes: the final stage swaps weak drivers to a faster Vt on the extraction of the final wires (runs R008 and R009). The hold cells fell from 18,427 (R007) to 7,730 with the registered alignment entry enables, the chains ordered by clock leaf and the SRAMs clocked one tree buffer above their registers' leaf (run H001). The setup margin at SS is 10.7 ps. Not run: `signoff run --release` on the base.
 
-Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 to E003, below).
+Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 to T004, below). The change-list generator chooses its changes by simulation, and lists that agreed on every build and fresh vector failed sign-off's equivalence check at 59 (ECO B) and 68 (ECO A) registers (run T004): sign-off's check, not the generator, is the proof.
 
-ECO revisions: not built to GDS, so neither is signed off. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells: `scripts/eco_patch.py` gives lists that agree with the new netlists on every build and fresh vector with 5,942 added cells for ECO A and 3,244 for ECO B (run T003), and both instance goals are listed in `signoff/pending` with these figures. Since run T003 the patch keeps each cone within two logic levels of its depth in the base or the new netlist; before that, its reuse of deep base nets had taken ECO B's worst cone from 15 to 28 levels. The generator's own `equiv_simple` proof (run E003, before the depth rule) left 71 ECO B registers unproven, and sign-off's equivalence check has not been run on either revision.
+ECO revisions: neither is signed off. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table that lists each revision's new flip-flops as the clock tree's only new sinks, and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells. `scripts/eco_patch.py` chooses its changes by simulation; its lists of run T003 agreed with the new netlists on every build and fresh vector, but sign-off's equivalence check, run on the patched netlists before layout, found 59 registers of ECO B and 68 of ECO A whose next state differs (run T004). Each register that the check named is now copied strictly from the new netlist (`eco/eco_b.cones`, `eco/eco_a.cones`), and after two passes each both lists pass the check: 4,340 added cells for ECO B and 6,886 for ECO A, the figures of the instance goals' rows in `signoff/pending`. The check has not yet been run on a final netlist of either revision, which adds the repair's cells.
 
-On the real base, ECO B's layout stage places its 3,244 cells, repairs from WNS -1,883.5 ps after the edit to -11.6 ps at SS with every register at its start cell and place and the clock tree untouched, and globally routes without overflow, rerouting 32 clock leaves, each of which gained a new register (run T003). Both of its detailed routes stopped on DRT-1231, 17 minutes in at 39 GB, at the D pin of an untouched register next to a buffer of the revision's repair; the retry that removes the named nets' wires did not run in the second start because of an escaped-name lookup, which is fixed and not yet run. ECO A's stage reached its setup repair (WNS -1,476.0 ps after the design repair) and was stopped there for memory while ECO B routed. Not yet run for either revision: the end of the detailed route, extraction, GDS, the views and sign-off. `make signoff` therefore passes the base and stops in the layout stage of the revisions.
+ECO B's layout stage with that list (run T004) places its 4,340 cells, repairs from WNS -1,883.5 ps after the edit to +7.8 ps at SS with every register at its start cell and place and the clock tree untouched, and globally routes without overflow, rerouting 32 clock leaves, each of which gained a new register. The global route now follows the repair: with global routes in memory, the setup repair stopped on GRT-0703. Its detailed route stopped on DRT-1231 at the same D pin as both of T003's routes; every cell around that register is the base's own, and the base's wires of four other nets cross the pin. The stage's retry removed the pin's own net's wire and routed again; that route passed the stop, finished its first pass with 50,340 violations, and was still running at this record, in its first optimization iteration. ECO A's stage read -1,372.1 ps after its design repair and was stopped in its setup repair before ECO B's route, since only one route fits in memory. Not yet run: ECO A's repair, route and GDS, both revisions' views, and sign-off of either revision. `make signoff` passes the base; for the revisions it runs the layout stages and their sign-off, whose results are not yet on record.
 
-ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; its layout, equivalence and the rest of its sign-off are not run.
+ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; sign-off's equivalence check passes on its patched netlist before layout (run T004), and the rest of its sign-off is not run.
 
 `make signoff` must be run with the same `THREADS` (8) and `ECO` as the stages it reuses: both are part of each stage's stamp, and another value rebuilds from that stage.
