@@ -81,9 +81,9 @@ The same pin with three different change lists points at the base, not at the re
 - ``pin_access`` on T003's database before its route (10 min 50 s, 2.5 GB) gave the D pin one access point.
 - The base's wires over the pin (read from its DEF): the pin's own net ``net11415`` reaches it on M2 at y = 157.257 um, and the signal nets ``_003783_`` (M3 at x = 235.413 um, the access point's column), ``_003807_`` (M2 and M3), ``_014118_`` and ``net7935`` (M3) cross it.
 
-A likely reading, not proved here: the base was routed in one pass, in which the router chose this access with the neighbours' wires still free, while a revision's route keeps those wires and computes pin access afresh, so that this pin's access has no room. The stage's retry removed ``net11415``'s wire and routed again in the same session. The second attempt passed the point where the first had stopped and finished its first pass after 50 minutes at 41 GB peak, with 50,340 violations, most of them on M2 (end-of-line keep-out 14,253, short 6,280, recheck 4,664, spacing 1,567). The router had routed the whole block again: 761,938 um of wire and 1,068,470 vias. Its first optimization iteration ran at about 6 minutes for each tenth of the block (39,534 violations at 30%, 30,658 at 60%, 38 minutes in). The base's own route (run R003) went from 37,163 violations after its first pass to 5,830 after the first optimization iteration and 0 after the fourth, in 90 minutes in all. Why this route starts from so many more violations than a route of the whole block from guides alone has not been read.
+A likely reading, not proved here: the base was routed in one pass, in which the router chose this access with the neighbours' wires still free, while a revision's route keeps those wires and computes pin access afresh, so that this pin's access has no room. The stage's retry removed ``net11415``'s wire and routed again in the same session. The second attempt passed the point where the first had stopped and finished its first pass after 50 minutes at 41 GB peak, with 50,340 violations, most of them on M2 (end-of-line keep-out 14,253, short 6,280, recheck 4,664, spacing 1,567). The router had routed the whole block again: 761,938 um of wire and 1,068,470 vias. Its first optimization iteration took about 65 minutes and left 13,712 violations; the second then began. The base's own route (run R003) went from 37,163 violations after its first pass to 5,830 after the first optimization iteration and 0 after the fourth, in 90 minutes in all. Why this route starts from so many more violations than a route of the whole block from guides alone has not been read.
 
-A retry that also removes the wires of the signal nets that cross the named pin (the four above, found by decoding every net's wire against the pin's box, 28 s on the base) and a start of the stage from its database before the route (``6_2_revision_placed.odb``, with the start database read beside it) were written for the case that this route stops as well. Neither is in the stage script yet, since changing the script while the stage runs breaks it.
+A retry that also removes the wires of the signal nets that cross the named pin (the four above, found by decoding every net's wire against the pin's box, 28 s on the base) and a start of the stage from its database before the route (``6_2_revision_placed.odb``, with the start database read beside it) were drafted for the case that this route stops as well. Neither is in the stage script or the repository: the script must not change while the stage runs, and a change of it would also take the stage's stamp from this run.
 
 Not reached at this record
 --------------------------
