@@ -161,7 +161,7 @@ The latencies of the interface are unchanged: the first response row is sampled 
 Timing and size estimates
 -------------------------
 
-The figures below were taken to place the clamp and are estimates. The ECO's netlist change and its repair have since been run (run T004: 4,340 added cells in the list that passes sign-off's equivalence check before layout, +7.8 ps at SS before the route); its route had not ended at that record, and its sign-off is still to be run.
+The figures below were taken to place the clamp and are estimates. The ECO's netlist change and its repair have since been run (run T004: 4,340 added cells in the list that passes sign-off's equivalence check before layout, +7.8 ps at SS before the route); its detailed route stalled at 5,084 violations and was stopped, and its sign-off is still to be run.
 
 The request inputs' path family is timed on a final database by ``scripts/path_family.tcl`` (SS, extracted parasitics, func constraints, one corner a session as the views are timed). On the base of run R010 it gives 13.1 ps for the worst path from a read-port request input into ``gen_port[N].u_agu.limits`` (``gen_port[3].u_agu.limits[6]_reg``) and 29.5 ps into the request registers (``gen_port[3].u_agu.request_row[3]_reg``). The same figures on ECO B's final database are not yet measured, since its route has not ended.
 

@@ -81,14 +81,25 @@ The same pin with three different change lists points at the base, not at the re
 - ``pin_access`` on T003's database before its route (10 min 50 s, 2.5 GB) gave the D pin one access point.
 - The base's wires over the pin (read from its DEF): the pin's own net ``net11415`` reaches it on M2 at y = 157.257 um, and the signal nets ``_003783_`` (M3 at x = 235.413 um, the access point's column), ``_003807_`` (M2 and M3), ``_014118_`` and ``net7935`` (M3) cross it.
 
-A likely reading, not proved here: the base was routed in one pass, in which the router chose this access with the neighbours' wires still free, while a revision's route keeps those wires and computes pin access afresh, so that this pin's access has no room. The stage's retry removed ``net11415``'s wire and routed again in the same session. The second attempt passed the point where the first had stopped and finished its first pass after 50 minutes at 41 GB peak, with 50,340 violations, most of them on M2 (end-of-line keep-out 14,253, short 6,280, recheck 4,664, spacing 1,567). The router had routed the whole block again: 761,938 um of wire and 1,068,470 vias. Its first optimization iteration took about 65 minutes and left 13,712 violations; the second then began. The base's own route (run R003) went from 37,163 violations after its first pass to 5,830 after the first optimization iteration and 0 after the fourth, in 90 minutes in all. Why this route starts from so many more violations than a route of the whole block from guides alone has not been read.
+A likely reading, not proved here: the base was routed in one pass, in which the router chose this access with the neighbours' wires still free, while a revision's route keeps those wires and computes pin access afresh, so that this pin's access has no room. The stage's retry removed ``net11415``'s wire and routed again in the same session. The second attempt passed the point where the first had stopped and finished its first pass after 50 minutes at 41 GB peak, with 50,340 violations, most of them on M2 (end-of-line keep-out 14,253, short 6,280, recheck 4,664, spacing 1,567). The router had routed the whole block again: 761,938 um of wire and 1,068,470 vias. The optimization iterations then left 13,712, 12,185, 5,621, 5,227, 5,168, 5,122, 5,088 and 5,084 violations (iterations 1 to 8, the first taking about 65 minutes and the later ones 3 minutes or less). The route was stopped in its ninth iteration, 3 h 25 min after the retry began, since it no longer converged. The violations of the eighth iteration:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6     M7
+   CutSpcTbl            0      0      0      0     54      0     22      0      0      0
+   EOL                  0    201      0     70      0     59      0      6      0      0
+   Metal Spacing      133    351      0    168      0     41      0      5      0      0
+   Short                0    877     28    733      2    281      0     45     84      2
+   eolKeepOut           0   1128      0    425      0    333      0     36      0      0
+
+with 759,345 um of wire against 703,651 um after the base's own first pass (run R003's stage log), about 56,000 um more, although the revision adds few long nets. A likely reading, not checked: after the whole-block global route every net has guides, and the router routes the nets with kept wires again beside their kept wires, which it then cannot remove, so that shorts and spacing misses stay on every layer from M2 to M6. The next start should route only the changed nets' guides (the incremental global route of the base's own ECO stage, without a whole-block route) and count the wire length per net against the base before the detailed route. The base's own route (run R003) went from 37,163 violations after its first pass to 5,830 after the first optimization iteration and 0 after the fourth, in 90 minutes in all. Why this route starts from so many more violations than a route of the whole block from guides alone has not been read.
 
 A retry that also removes the wires of the signal nets that cross the named pin (the four above, found by decoding every net's wire against the pin's box, 28 s on the base) and a start of the stage from its database before the route (``6_2_revision_placed.odb``, with the start database read beside it) were drafted for the case that this route stops as well. Neither is in the stage script or the repository: the script must not change while the stage runs, and a change of it would also take the stage's stamp from this run.
 
-Not reached at this record
---------------------------
+Not reached
+-----------
 
-ECO B's route to the end, extraction, Vt swaps on the final wires, outputs, GDS and views; sign-off's equivalence check on a final netlist, the ``[frozen]`` check and the rest of the sign-off of either revision.
+A detailed route of ECO B without violations, extraction, Vt swaps on the final wires, outputs, GDS and views; sign-off's equivalence check on a final netlist, the ``[frozen]`` check and the rest of the sign-off of either revision.
 
 ECO A
 -----
