@@ -191,6 +191,10 @@ REVISIONS := eco_a eco_b
 ECO_PATCH_ARGS ?= --no-proof --past-limit --rounds 4 --depth-slack 2
 # eco/REVISION.cones, where it exists, lists the registers whose new cones earlier rounds copied
 # (copied.txt of the generator), so that the build starts from the round that they reached
+# eco/REVISION.access, where it exists, names the pins on which an earlier run's detailed router
+# found no access point (DRT-1231): the layout stage releases their nets before it routes.
+# REVISION_FROM_PLACED=1 in the environment restarts a layout stage from the database that it
+# wrote before its detailed route (6_2_revision_placed.odb), after a route that was stopped.
 revision_build = build/$(1)/build/ptm
 REVISION_CHECKS ?= check-floorplan check-scan-shift check-fourstate check-fourstate-netlist check-slvt \
   check-macros check-macros-selftest
@@ -214,8 +218,9 @@ $(addprefix revision-,$(REVISIONS)): revision-%: $(STAMPS)/gds
 	  "$(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(ROUTED_SETUP_MARGIN_PS) $(ECO_VT) $(GRT_ADJUSTMENTS) $(THREADS)" \
 	  "$(addprefix $(call revision_build,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef start.odb reports/4_scan_chains.rpt)" \
 	  $(call revision_build,$*)/stamps/patch $(STAMPS)/gds $(BUILD)/6_final.spef $(BUILD)/reports/4_scan_chains.rpt \
-	  flow/revision.tcl flow/revision_chains.tcl flow/final_swaps.tcl $(TREE_TIMING) -- \
+	  flow/revision.tcl flow/revision_chains.tcl flow/final_swaps.tcl $(TREE_TIMING) $(wildcard eco/$*.access) -- \
 	  env FLOW_SDC=$(TREE_SDC) BASE_BUILD=$(BUILD) CHANGES=$(call revision_build,$*)/eco/changes.txt \
+	  ACCESS_PINS=$(wildcard eco/$*.access) \
 	  BUILD_DIR=$(call revision_build,$*) FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/revision.tcl
 	@grep "^revision:\|^final:" $(call revision_build,$*)/logs/revision.log
 	@$(MAKE) --no-print-directory revision-gds BUILD=$(call revision_build,$*) GDS_FROM=$(call revision_build,$*)/stamps/revision

@@ -8,14 +8,34 @@ if {[file normalize $base] eq [file normalize $build]} {
   error "revision: the revision's build folder is the base's own"
 }
 
+# REVISION_FROM_PLACED=1 starts the stage from the database that an earlier start of the same
+# stage wrote before its detailed route (6_2_revision_placed.odb), for a route that stopped. The
+# start database is then read beside it, so that the changes are still counted against it, and
+# the edits, placement and repair are not run again.
+set resume [expr {[info exists ::env(REVISION_FROM_PLACED)] && $::env(REVISION_FROM_PLACED)}]
+
 # The sign-off compares the revision with the database it started from, so the base's final
 # database is kept beside the revision's as its start.
-file copy -force $base/6_final.odb $build/start.odb
-load_stage start
+if {$resume} {
+  foreach name {start 6_2_revision_placed} {
+    if {![file exists $build/$name.odb]} {
+      error "revision: REVISION_FROM_PLACED needs $build/$name.odb"
+    }
+  }
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $build/start.odb
+  load_stage 6_2_revision_placed
+} else {
+  file copy -force $base/6_final.odb $build/start.odb
+  load_stage start
+  set start_db [ord::get_db]
+}
 foreach tag $vt_tags {
   set lib asap7sc7p5t_28_${tag}_1x_220121a
-  if {[[ord::get_db] findLib $lib] eq "NULL"} {
-    read_lef -library $platform/lef/$lib.lef
+  if {[$start_db findLib $lib] eq "NULL"} {
+    if {[[ord::get_db] findLib $lib] eq "NULL"} {
+      read_lef -library $platform/lef/$lib.lef
+    }
     unset_dont_use [get_lib_cells */*_ASAP7_75t_$tag]
     set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQx4* */DFFL* */DFFASR* */DHL* */DLL*}]
   }
@@ -26,6 +46,7 @@ set_parasitics
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set start_block [[$start_db getChip] getBlock]
 
 proc slacks {} {
   return [list \
@@ -42,8 +63,10 @@ proc filler {inst} {
 # clock network
 # Nets and cells from the clock ports through buffers, inverters and clock gates down to the
 # sinks. The SRAM clock pins sit on leaf nets, so they are sinks like the registers.
-proc clock_network {} {
-  set block [ord::get_db_block]
+proc clock_network {{block ""}} {
+  if {$block eq ""} {
+    set block [ord::get_db_block]
+  }
   set nets [dict create]
   set cells [dict create]
   set queue {}
@@ -87,7 +110,11 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-read_chains $base/reports/4_scan_chains.rpt
+if {$resume} {
+  read_chains $reports/4_scan_chains.rpt
+} else {
+  read_chains $base/reports/4_scan_chains.rpt
+}
 
 # Renames come first and change nothing physical, so the start state is taken after them.
 set renamed_cells {}
@@ -96,23 +123,25 @@ foreach line $changes {
     continue
   }
   lassign $line command old new
-  set inst [$block findInst $old]
-  if {$inst eq "NULL" || [$block findInst $new] ne "NULL"} {
+  set inst [$start_block findInst $old]
+  if {$inst eq "NULL" || [$start_block findInst $new] ne "NULL"} {
     error "revision: cannot rename $old to $new"
   }
   $inst rename $new
-  rename_in_chains $old $new
+  if {!$resume} {
+    rename_in_chains $old $new
+  }
   lappend renamed_cells $new
 }
 set renamed [llength $renamed_cells]
 
 set start [dict create]
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 set start_pins [dict create]
 set start_wires [dict create]
-foreach net [$block getNets] {
+foreach net [$start_block getNets] {
   if {[$net isSpecial]} {
     continue
   }
@@ -128,7 +157,7 @@ foreach net [$block getNets] {
     dict set start_wires [$net getName] 1
   }
 }
-lassign [clock_network] start_clock_nets start_clock_cells
+lassign [clock_network $start_block] start_clock_nets start_clock_cells
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -154,6 +183,48 @@ proc find_pin {inst pin} {
   return $iterm
 }
 
+# nets whose pins changed, found by their pin lists against the start
+proc changed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set name [$net getName]
+    if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [lsort $pins]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# the clock tree's nets and cells, held dont-touch through the repair
+set clock_cells [dict keys $start_clock_cells]
+set clock_nets [dict keys $start_clock_nets]
+set frozen {}
+foreach name $clock_nets {
+  lappend frozen [$block findNet $name]
+}
+foreach name $clock_cells {
+  set inst [$block findInst $name]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend frozen $inst
+  }
+}
+proc hold_clock_tree {value} {
+  foreach object $::frozen {
+    $object setDoNotTouch $value
+  }
+}
+
+if {!$resume} {
 # netlist edits
 set added {}
 set registers {}
@@ -266,28 +337,6 @@ if {$broken} {
   error "revision: $broken scan chain links broken"
 }
 write_chains $reports/4_scan_chains.rpt
-
-# nets whose pins changed, found by their pin lists against the start
-proc changed_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    set name [$net getName]
-    if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [lsort $pins]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
 
 # placement
 # Cells that move are put in place with every other cell locked. Fillers stay in the database
@@ -490,23 +539,6 @@ read_constraints
 # margins only the paths that the change made miss are repaired, and the cells on them. The
 # clock tree is dont-touch throughout. Its gates are left out of it, because a dont-touch cell
 # cannot have its enable net buffered.
-set clock_cells [dict keys $start_clock_cells]
-set clock_nets [dict keys $start_clock_nets]
-set frozen {}
-foreach name $clock_nets {
-  lappend frozen [$block findNet $name]
-}
-foreach name $clock_cells {
-  set inst [$block findInst $name]
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    lappend frozen $inst
-  }
-}
-proc hold_clock_tree {value} {
-  foreach object $::frozen {
-    $object setDoNotTouch $value
-  }
-}
 hold_clock_tree 1
 
 # Renamed cells are not found in the base's parasitics under their new names, so their nets are
@@ -648,6 +680,36 @@ filler_placement -prefix REVISION_FILLER_ $fillers
 global_connect
 check_placement -verbose
 
+} else {
+  # the stage's own results before its detailed route, as the earlier start left them
+  set registers {}
+  set stitched [dict create]
+  foreach line $changes {
+    switch -- [lindex $line 0] {
+      add_register {
+        lappend registers [lindex $line 1]
+      }
+      scan_beside {
+        lassign $line command name sibling
+        dict set stitched $name [concat [list $sibling] [chain_of $name]]
+      }
+    }
+  }
+  set new_leaves {}
+  foreach name $registers {
+    lappend new_leaves [[[[find_inst $name] findITerm CLK] getNet] getName]
+    if {![dict exists $stitched $name] || [llength [dict get $stitched $name]] < 3} {
+      error "revision: the new register $name is in no scan chain of $reports/4_scan_chains.rpt"
+    }
+  }
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set congestion $reports/6_revision_congestion.rpt
+  file delete -force $congestion
+  puts "revision: started from $build/6_2_revision_placed.odb, [llength $registers] new registers"
+}
+
 # routing
 # Only nets whose pins changed or whose cells moved lose their wires, and the detailed router
 # routes those alone. A leaf clock net that gained a register is among them.
@@ -719,21 +781,193 @@ foreach name $clock_rerouted {
 if {$unexplained} {
   error "revision: $unexplained clock nets changed without a new register on them"
 }
-# The whole block is routed globally once, new and repaired cells included: the nets without
-# wires take their guides from it, and the retry below routes incrementally from it.
-global_route -allow_congestion -congestion_report_file $congestion
-if {[file exists $congestion] && [file size $congestion] > 0} {
-  puts "revision: the global route left overflow, see $congestion"
-} else {
-  puts "revision: the global route left no overflow"
+# signal nets whose wires pass within 100 database units of a box, read from their wire codes
+proc nets_over {box} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    set previous {}
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
+          $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+        set previous {}
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        if {$previous eq ""} {
+          set previous [list $x $y]
+        }
+        lassign $previous px py
+        if {max($x, $px) >= $x0 - 100 && min($x, $px) <= $x1 + 100 && max($y, $py) >= $y0 - 100 && min($y, $py) <= $y1 + 100} {
+          set hit 1
+        }
+        set previous [list $x $y]
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
 }
+
+# A pin on which the detailed router found no access point (DRT-1231) although nothing changed
+# near it: its own net and the signal nets whose wires cross it lose their wires, so that the
+# router chooses its access afresh. Clock nets keep theirs. The pin is named as the router
+# prints it, escaped brackets included.
+proc release_pin {pin why} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
+    error "revision: pin $pin is not found"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "revision: pin $pin has no net"
+  }
+  set nets [list [$iterm getNet]]
+  set box [$iterm getBBox]
+  foreach net [nets_over [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] {
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  set released 0
+  foreach net $nets {
+    set name [$net getName]
+    if {[dict exists $::start_clock_nets $name]} {
+      puts "revision: clock net $name reaches pin $pin and keeps its wires"
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {![dict exists $::reroute $name]} {
+      dict set ::reroute $name $net
+      dict set ::reroute_why $name "$why, pin $pin"
+      incr released
+    }
+    puts "revision: net $name is routed again ($why, pin $pin)"
+  }
+  return $released
+}
+
+# Pins on which an earlier run's router stopped (DRT-1231), listed in eco/REVISION.access, are
+# released before the route, since each stop costs a pin access and half a first pass.
+if {[info exists ::env(ACCESS_PINS)] && $::env(ACCESS_PINS) ne ""} {
+  set file [open $::env(ACCESS_PINS)]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    regexp {^(\S+)} $line -> pin
+    release_pin $pin "listed in [file tail $::env(ACCESS_PINS)]"
+  }
+  close $file
+}
+
+# The whole block is routed globally, new and repaired cells included, so that the nets without
+# wires take their guides from a route that sees every net's demand.
+proc route_globally {} {
+  global_route -allow_congestion -congestion_report_file $::congestion
+  if {[file exists $::congestion] && [file size $::congestion] > 0} {
+    puts "revision: the global route left overflow, see $::congestion"
+  } else {
+    puts "revision: the global route left no overflow"
+  }
+}
+route_globally
 # the database before detailed routing, for a session that studies the route
-write_db $build/6_2_revision_placed.odb
+if {!$resume} {
+  write_db $build/6_2_revision_placed.odb
+}
+
+# The nets that keep their wires lose their guides. The detailed router assigns tracks to every
+# guide, and in run T004, with guides for every net, it routed the whole block a second time over
+# the kept wires (50,340 violations after the first pass, 5,084 after eight iterations). A net
+# that has wires and no guides is taken as routed: the first pass routes only the nets without
+# wires, and later passes touch a kept net only where a violation involves it.
+proc strip_kept_guides {} {
+  set nets 0
+  set guides 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr nets
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+      incr guides
+    }
+  }
+  puts "revision: $guides guides taken from the $nets nets that keep their wires"
+}
+# the kept nets' wires as the router found them, to count those that it changed: each wire's
+# code, read path by path (layers, points and vias; a patch by its place in the code only)
+proc wire_code {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set code {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
+        $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      lappend code $opcode [[$decoder getLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend code $opcode [$decoder getPoint]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend code $opcode [[$decoder getTechVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend code $opcode [[$decoder getVia] getName]
+    } else {
+      lappend code $opcode
+    }
+  }
+  return $code
+}
+proc wire_prints {} {
+  set prints [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![dict exists $::reroute [$net getName]]} {
+      dict set prints [$net getName] [wire_code $wire]
+    }
+  }
+  return $prints
+}
+strip_kept_guides
+
 # The detailed router can stop on a pin without an access point (DRT-1231), on a net that was
-# not touched. The pins that it names are read from the stage's log, their nets lose their wires
-# too, and the route runs again, at most three times.
+# not touched. The pins that it names are read from the stage's log and released as above, the
+# block is routed globally again for their guides, and the route runs again, at most three times.
 set log_path $build/logs/revision.log
 set attempts 0
+set kept_prints [wire_prints]
 while {[catch {detailed_route -output_drc $reports/6_revision_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
   incr attempts
   set pins {}
@@ -744,39 +978,43 @@ while {[catch {detailed_route -output_drc $reports/6_revision_drc.rpt -droute_en
     }
     close $file
   }
-  set nets {}
-  foreach pin [lsort -unique $pins] {
-    # the router prints the name as the database holds it, escaped brackets included
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      puts "revision: the detailed router names pin $pin, which is not found"
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  if {$attempts > 3 || ![llength $nets] || ![string match *DRT-1231* $message]} {
+  if {$attempts > 3 || ![llength $pins] || ![string match *DRT-1231* $message]} {
     error $message
   }
-  global_route -start_incremental
-  foreach net $nets {
-    if {[dict exists $start_clock_nets [$net getName]]} {
-      error "revision: the detailed router finds no access point on clock net [$net getName]"
-    }
-    puts "revision: net [$net getName] is routed again after DRT-1231"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set reroute [$net getName] $net
+  set released 0
+  foreach pin [lsort -unique $pins] {
+    incr released [release_pin $pin "the detailed router found no access point (DRT-1231)"]
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  if {!$released} {
+    error $message
+  }
+  route_globally
+  strip_kept_guides
+  set kept_prints [wire_prints]
+}
+# kept nets whose wires the router changed while it mended violations
+set touched {}
+set touched_clock {}
+dict for {name print} $kept_prints {
+  set wire [[$block findNet $name] getWire]
+  set now {}
+  if {$wire ne "NULL"} {
+    set now [wire_code $wire]
+  }
+  if {$now ne $print} {
+    lappend touched $name
+    if {[dict exists $start_clock_nets $name]} {
+      lappend touched_clock $name
+    }
+  }
+}
+puts "revision: the router changed the wires of [llength $touched] kept nets, [llength $touched_clock] of them clock nets"
+foreach name $touched_clock {
+  puts "revision: the router changed clock net $name"
+}
+foreach name $touched {
+  dict set reroute $name [$block findNet $name]
+  dict set reroute_why $name "the router changed its wires"
 }
 set violations 0
 if {[file exists $reports/6_revision_drc.rpt]} {
