@@ -901,26 +901,66 @@ if {!$resume} {
   write_db $build/6_2_revision_placed.odb
 }
 
-# The nets that keep their wires lose their guides. The detailed router assigns tracks to every
-# guide, and in run T004, with guides for every net, it routed the whole block a second time over
-# the kept wires (50,340 violations after the first pass, 5,084 after eight iterations). A net
-# that has wires and no guides is taken as routed: the first pass routes only the nets without
-# wires, and later passes touch a kept net only where a violation involves it.
-proc strip_kept_guides {} {
-  set nets 0
-  set guides 0
+# The nets that keep their wires are held as special nets while the detailed router runs: each
+# keeps its wire, and gets a copy of the wire's shapes (segments with their extensions, vias) as
+# special wiring, which the router reads as fixed shapes of that net and never rips up. Their
+# guides are removed, since the router assigns tracks to every guide. With the kept nets left as
+# ordinary routed nets without guides (the first start of run T005), the first pass routed only
+# the changed nets, but the later passes ripped up kept nets beside violations and stopped on
+# their flip-flop pins with DRT-1231, which no access point computed for them could serve. With
+# guides for every net (run T004), the router routed the whole block a second time over the kept
+# wires and stalled at 5,084 violations. After the route the special copies are removed again.
+proc hold_kept {} {
+  set ::held {}
+  set boxes 0
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
       continue
     }
-    incr nets
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
     foreach guide [$net getGuides] {
       odb::dbGuide_destroy $guide
-      incr guides
     }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        if {[$shape isVia]} {
+          set point [$pshape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
+        }
+        incr boxes
+      }
+    }
+    $net setSpecial
+    lappend ::held $net
   }
-  puts "revision: $guides guides taken from the $nets nets that keep their wires"
+  puts "revision: [llength $::held] nets that keep their wires held as special nets, $boxes shapes"
 }
+proc unhold_kept {} {
+  foreach net $::held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+  puts "revision: [llength $::held] held nets made regular again"
+  set ::held {}
+}
+
 # the kept nets' wires as the router found them, to count those that it changed: each wire's
 # code, read path by path (layers, points and vias; a patch by its place in the code only)
 proc wire_code {wire} {
@@ -960,15 +1000,19 @@ proc wire_prints {} {
   }
   return $prints
 }
-strip_kept_guides
-
 # The detailed router can stop on a pin without an access point (DRT-1231), on a net that was
 # not touched. The pins that it names are read from the stage's log and released as above, the
 # block is routed globally again for their guides, and the route runs again, at most three times.
 set log_path $build/logs/revision.log
 set attempts 0
 set kept_prints [wire_prints]
-while {[catch {detailed_route -output_drc $reports/6_revision_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+while 1 {
+  hold_kept
+  set failed [catch {detailed_route -output_drc $reports/6_revision_drc.rpt -droute_end_iter 30 -verbose 1} message]
+  unhold_kept
+  if {!$failed} {
+    break
+  }
   incr attempts
   set pins {}
   if {[file exists $log_path]} {
@@ -989,10 +1033,12 @@ while {[catch {detailed_route -output_drc $reports/6_revision_drc.rpt -droute_en
     error $message
   }
   route_globally
-  strip_kept_guides
   set kept_prints [wire_prints]
 }
-# kept nets whose wires the router changed while it mended violations
+# the routed database, for a session that studies what the route left
+write_db $build/6_3_revision_routed.odb
+# kept nets whose wires the router changed: none while they are held, so this checks the hold
+
 set touched {}
 set touched_clock {}
 dict for {name print} $kept_prints {
