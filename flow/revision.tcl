@@ -1003,37 +1003,115 @@ proc wire_prints {} {
 # The detailed router can stop on a pin without an access point (DRT-1231), on a net that was
 # not touched. The pins that it names are read from the stage's log and released as above, the
 # block is routed globally again for their guides, and the route runs again, at most three times.
-set log_path $build/logs/revision.log
-set attempts 0
-set kept_prints [wire_prints]
-while 1 {
-  hold_kept
-  set failed [catch {detailed_route -output_drc $reports/6_revision_drc.rpt -droute_end_iter 30 -verbose 1} message]
-  unhold_kept
-  if {!$failed} {
-    break
+# Nets named in the router's violations: its report lists each violation's sources, nets by
+# name among them.
+proc violation_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    return {}
   }
-  incr attempts
-  set pins {}
-  if {[file exists $log_path]} {
-    set file [open $log_path]
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
-      lappend pins $pin
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
     }
+    foreach token [regexp -all -inline {\S+} $sources] {
+      regsub {^net:} $token {} name
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+# A detailed route of the nets without wires, with every other net held. The router can stop on
+# a pin without an access point (DRT-1231): the pins that it names are read from the stage's log
+# and released as above, the block is routed globally again for their guides, and the route
+# runs again, at most three times.
+proc route_held {iterations} {
+  set attempts 0
+  while 1 {
+    hold_kept
+    set failed [catch {detailed_route -output_drc $::reports/6_revision_drc.rpt -droute_end_iter $iterations -verbose 1} message]
+    unhold_kept
+    if {!$failed} {
+      return
+    }
+    incr attempts
+    set pins {}
+    if {[file exists $::log_path]} {
+      set file [open $::log_path]
+      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+        lappend pins $pin
+      }
+      close $file
+    }
+    if {$attempts > 3 || ![llength $pins] || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set released 0
+    foreach pin [lsort -unique $pins] {
+      incr released [release_pin $pin "the detailed router found no access point (DRT-1231)"]
+    }
+    if {!$released} {
+      error $message
+    }
+    route_globally
+  }
+}
+proc count_violations {} {
+  set count 0
+  if {[file exists $::reports/6_revision_drc.rpt]} {
+    set file [open $::reports/6_revision_drc.rpt]
+    set count [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
     close $file
   }
-  if {$attempts > 3 || ![llength $pins] || ![string match *DRT-1231* $message]} {
-    error $message
-  }
+  return $count
+}
+
+# First round: the changed nets, with every kept net held. Its passes stop improving at a few
+# hundred violations where a changed net cannot pass a kept wire (run T005: 448 after the sixth
+# pass, 368 after the tenth, most of them shorts on M2), so it ends after ten.
+set log_path $build/logs/revision.log
+set kept_prints [wire_prints]
+route_held 10
+set violations [count_violations]
+puts "revision: $violations violations after the first round of detailed routing"
+# Second round: the nets named in the violations that are left lose their wires, kept nets among
+# them except clock nets, and are routed again with all other nets held, the first round's
+# included.
+if {$violations} {
   set released 0
-  foreach pin [lsort -unique $pins] {
-    incr released [release_pin $pin "the detailed router found no access point (DRT-1231)"]
+  set released_kept 0
+  foreach net [violation_nets $reports/6_revision_drc.rpt] {
+    set name [$net getName]
+    if {[dict exists $start_clock_nets $name] && ![dict exists $reroute $name]} {
+      puts "revision: clock net $name is named in a violation and keeps its wires"
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr released
+    if {![dict exists $reroute $name]} {
+      dict set reroute $name $net
+      dict set reroute_why $name "named in a violation of the first round of detailed routing"
+      dict unset kept_prints $name
+      incr released_kept
+    }
   }
-  if {!$released} {
-    error $message
+  puts "revision: second round of detailed routing for $released nets named in the violations, $released_kept of them kept nets"
+  file copy -force $reports/6_revision_drc.rpt $reports/6_revision_drc_round1.rpt
+  if {$released} {
+    route_globally
+    route_held 30
+  } else {
+    puts "revision: no net is named in the first round's violations (see $reports/6_revision_drc_round1.rpt), so no second round runs"
   }
-  route_globally
-  set kept_prints [wire_prints]
 }
 # the routed database, for a session that studies what the route left
 write_db $build/6_3_revision_routed.odb
@@ -1042,6 +1120,10 @@ write_db $build/6_3_revision_routed.odb
 set touched {}
 set touched_clock {}
 dict for {name print} $kept_prints {
+  # nets released on purpose are counted among the rerouted ones already
+  if {[dict exists $reroute $name]} {
+    continue
+  }
   set wire [[$block findNet $name] getWire]
   set now {}
   if {$wire ne "NULL"} {
@@ -1062,12 +1144,7 @@ foreach name $touched {
   dict set reroute $name [$block findNet $name]
   dict set reroute_why $name "the router changed its wires"
 }
-set violations 0
-if {[file exists $reports/6_revision_drc.rpt]} {
-  set file [open $reports/6_revision_drc.rpt]
-  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
-  close $file
-}
+set violations [count_violations]
 puts "revision: $violations violations after detailed route"
 
 # what changed against the start
