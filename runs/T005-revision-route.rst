@@ -1,0 +1,75 @@
+T005: a revision's detailed route that routes only the changed nets
+==================================================================
+
+Run on the base of run R010 (commit e172c2e, signed off in run V007), at 8 threads, with ECO B's change list of run T004 (4,340 added cells). Each start below resumed ECO B's layout stage from the database that T004's start wrote before its detailed route (``6_2_revision_placed.odb``: edits, placement and repair done, +7.8 ps at SS on the stage's estimate, 7,841 nets without wires), with ``REVISION_FROM_PLACED=1`` (commits 5223530 to d5ff012). That database was written by the stage of commit 2eb007f; the stage's code before the route is the same in every commit of this run.
+
+Why T004's route did not converge
+---------------------------------
+
+T004's route reached 5,084 violations and stopped improving, with 761,938 um of wire against the base's 703,600 um. The database before its route held a global route for every net, since the stage routes the whole block globally after the repair: 77,488 nets with wires and guides, 7,841 without wires. The detailed router assigns tracks to every guide: T004's log shows track assignment on 416,829 vertical and 305,922 horizontal wires, which is the whole block, and a first pass of 50 minutes with 50,340 violations, the routed nets' wires lying over the kept ones.
+
+A trial in a scratch session removed the guides of the 77,488 nets that keep their wires (820,578 guides) and ran the router on the same database: track assignment then covered 55,010 vertical and 40,347 horizontal wires, only the changed nets. It stopped at 40% of its first pass on the same base pin as T004 (DRT-1231 at ``gen_port[0].u_align.gen_entry[1].entry[63]_reg/D``).
+
+First start: kept nets without guides
+-------------------------------------
+
+Commit 5223530: the kept nets lose their guides, and the pins named in ``eco/eco_b.access`` (the pin above) have their own net and the signal nets whose wires cross them (``_003783_``, ``_003807_``, ``_014118_``, ``net7935``) released before the route. The router's passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+   * - first
+     - 17,907
+     - 38 min, 41.4 GB peak
+   * - second
+     - 3,911
+     - 35 min, 43.4 GB peak
+
+The third pass stopped on three more flip-flop pins, each on a kept net:
+
+::
+
+   [ERROR DRT-1231] Pin gen_port\[2\].u_agu.key_col\[28\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin gen_port\[3\].u_align.gen_entry\[5\].entry\[68\]_reg/SI does not have access point
+   [ERROR DRT-1231] Pin gen_port\[2\].u_align.gen_entry\[3\].entry\[54\]_reg/D does not have access point
+
+From the second pass on, the router rips up the nets that take part in a violation, kept nets too, and it stops on a kept net's flip-flop pin when it has to route that net again. All four pins named so far (in T003, T004 and here) are pins of SDFHx1 flip-flops on kept nets (``net11415``, ``net4013``, ``_009499_``, ``net11782``). The retry released them and started the route again from its first pass; it was stopped, since every later pass could name further pins.
+
+Second start: kept nets held
+----------------------------
+
+Commit a70cda5: while the router runs, each kept net is made a special net with a copy of its wire's shapes as special wiring (1,614,415 shapes for 77,488 nets, 24 s; segments with their extensions as truncated boxes, vias at their origins), and made an ordinary net again afterwards, with its wire untouched. The router reads a special net's shapes as fixed and never routes it. The copy's geometry was compared in the DEF written from the held database (``net7935``: each segment and via where the wire has it), and removing the copies left all 77,488 wires' codes as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations
+   * - 1
+     - 11,449 (14 min, 27.6 GB peak)
+   * - 2
+     - 4,244
+   * - 3
+     - 3,959
+   * - 4
+     - 936
+   * - 5
+     - 547
+   * - 6
+     - 448
+   * - 7 to 9
+     - 403, 369, 368
+   * - 10
+     - stopped in this pass
+
+No pin stopped the router. The violations left after the ninth pass were 214 shorts, 93 end-of-line keep-outs, 18 end-of-line spacings, 20 metal spacings and 9 rechecks on M1 to M3 and one cut spacing: a changed net that cannot pass a kept wire, which the router may no longer move. The start was stopped to add a second round.
+
+Third start: two rounds
+-----------------------
+
+Commit d5ff012: the first round ends after ten passes; the nets named in the violations that it leaves lose their wires, kept nets among them except clock nets, and a second round routes them with every other net held, the first round's nets included.
+
+(results to follow)
