@@ -72,4 +72,38 @@ Third start: two rounds
 
 Commit d5ff012: the first round ends after ten passes; the nets named in the violations that it leaves lose their wires, kept nets among them except clock nets, and a second round routes them with every other net held, the first round's nets included.
 
-(results to follow)
+The first round repeated the second start's passes exactly (11,449 after the first, 368 after the ninth) and ended after its tenth with 354; its report lists 341 violations (206 shorts, 90 end-of-line keep-outs, 19 metal spacings, 17 end-of-line spacings, 7 rechecks, one cut spacing and one cut short; 326 of them on M2) naming 386 nets. The router then crashed while it wrote its result into the database, 1 h 9 min after it began:
+
+::
+
+   [INFO DRT-0267] cpu time = 06:45:59, elapsed time = 01:08:49, memory = 26276.05 (MB), peak = 29444.91 (MB)
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+    4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool)
+
+The held nets' pins are left out of the router's pin access (pins on special nets are not routed), while the database read from the base keeps the access points that the base's route stored for every pin; the write-back of access points then fails. The closing notes of the sign-off tool name the same crash for this way of holding nets in a session read from an ``.odb``, and hold them in a session read from DEF instead. That is the next step, and was not reached in this run:
+
+- the route of the changed nets in a session of its own, read from the stage's DEF before the route (no stored access points), with the kept nets held there;
+- the routed nets' wires brought back into the stage's database, or the stage continued from that session's database, with the kept nets' wire codes compared against the start as the stage does now.
+
+The stage of commit d5ff012 therefore stops in its detailed route, and ECO B has no routed database from this run.
+
+ECO A
+-----
+
+ECO A's layout stage ran beside ECO B's starts (commit a70cda5, its first run with the strict list at 6,886 added cells). A first start was stopped for memory during ECO B's first route. The second (log excerpt):
+
+::
+
+   revision: 52440 changes, 0 renamed, 6886 cells added (2 registers), 763 pins moved, 4269 cells removed
+   revision: 6886 cells placed, 78723 fillers lifted around them and 54609 put back
+   revision: 13 registers given their start cells back after the design repair
+   revision: after the design repair WNS -1372.1 ps, TNS -783202.5 ps at SS
+   revision: 51 registers given their start cells back after the setup repair
+   revision: after the setup repair and the registers' restore WNS -532.4 ps, TNS -302848.0 ps at SS
+
+   revision: after the second setup repair WNS -450.1 ps, TNS -228150.0 ps at SS
+   revision: repair changed 4267 cells, 2354 of them by a Vt swap in place
+
+ECO A's change list leaves it 450.1 ps short at SS before its route, against +7.8 ps for ECO B: its strict cone copies (123 registers copied gate by gate from the resynthesized netlist) bring the new netlist's own structure into the arbiter's grant logic, which the repair with every register held at its start cell and place does not recover. Its stage goes on to its detailed route, where it is stopped so that its database before the route is kept for a later start (see below).
