@@ -407,19 +407,23 @@ proc place_cells {names} {
       set box [$inst getBBox]
       set row [expr {[$box yMin] / $row_height}]
       for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
-        dict lappend bins $column,$row $inst
+        dict lappend bins $column,$row [$inst getName]
       }
     }
   }
 
+  # A cell that the placer cannot put in its window (DPL-0036, run T005: one repair buffer of
+  # ECO A) gets the placement again with every window twice as wide, at most twice.
   set taken [dict create]
+  set scale 1
+  while 1 {
   dict for {name inst} $moving {
     set box [$inst getBBox]
-    set reach [expr {max(4 * [$box getDX], 2 * [$block getDbUnitsPerMicron])}]
+    set reach [expr {$scale * max(4 * [$box getDX], 2 * [$block getDbUnitsPerMicron])}]
     set x0 [expr {[$box xMin] - $reach}]
     set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - 2 * $row_height}]
-    set y1 [expr {[$box yMax] + 2 * $row_height}]
+    set y0 [expr {[$box yMin] - 2 * $scale * $row_height}]
+    set y1 [expr {[$box yMax] + 2 * $scale * $row_height}]
     set cells {}
     for {set row [expr {$y0 / $row_height}]} {$row <= $y1 / $row_height} {incr row} {
       for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
@@ -428,20 +432,18 @@ proc place_cells {names} {
         }
       }
     }
-    foreach cell $cells {
-      set cell_name [$cell getName]
+    foreach cell_name $cells {
       if {[dict exists $taken $cell_name]} {
         continue
       }
+      set cell [$block findInst $cell_name]
       set cell_box [$cell getBBox]
       if {[$cell_box xMax] <= $x0 || [$cell_box xMin] >= $x1 || [$cell_box yMax] <= $y0 || [$cell_box yMin] >= $y1} {
         continue
       }
       dict set taken $cell_name [list [$cell getMaster] [$cell getLocation] [$cell getOrient] [$cell getPlacementStatus]]
+      odb::dbInst_destroy $cell
     }
-  }
-  dict for {cell_name entry} $taken {
-    odb::dbInst_destroy [$block findInst $cell_name]
   }
 
   set locked {}
@@ -454,12 +456,21 @@ proc place_cells {names} {
   dict for {name inst} $moving {
     dpl::set_padding_inst $inst 1 1
   }
-  detailed_placement
+  set failed [catch {detailed_placement} message]
   dict for {name inst} $moving {
     dpl::set_padding_inst $inst 0 0
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  if {!$failed} {
+    break
+  }
+  if {$scale >= 4} {
+    error $message
+  }
+  set scale [expr {2 * $scale}]
+  puts "revision: detailed placement failed ($message), placing again with windows $scale times as wide"
   }
 
   set restored 0
@@ -1074,7 +1085,7 @@ proc count_violations {} {
 
 # First round: the changed nets, with every kept net held. Its passes stop improving at a few
 # hundred violations where a changed net cannot pass a kept wire (run T005: 448 after the sixth
-# pass, 368 after the tenth, most of them shorts on M2), so it ends after ten.
+# pass, 368 after the ninth, most of them shorts on M2), so it ends after ten.
 set log_path $build/logs/revision.log
 set kept_prints [wire_prints]
 route_held 10

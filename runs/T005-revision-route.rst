@@ -106,4 +106,12 @@ ECO A's layout stage ran beside ECO B's starts (commit a70cda5, its first run wi
    revision: after the second setup repair WNS -450.1 ps, TNS -228150.0 ps at SS
    revision: repair changed 4267 cells, 2354 of them by a Vt swap in place
 
-ECO A's change list leaves it 450.1 ps short at SS before its route, against +7.8 ps for ECO B: its strict cone copies (123 registers copied gate by gate from the resynthesized netlist) bring the new netlist's own structure into the arbiter's grant logic, which the repair with every register held at its start cell and place does not recover. Its stage goes on to its detailed route, where it is stopped so that its database before the route is kept for a later start (see below).
+ECO A's change list leaves it 450.1 ps short at SS before its route, against +7.8 ps for ECO B: its strict cone copies (123 registers copied gate by gate from the resynthesized netlist) bring the new netlist's own structure into the arbiter's grant logic, which the repair with every register held at its start cell and place does not recover. The stage then stopped in the placement of the repair's cells, on one buffer of the design repair:
+
+::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire25058
+   [ERROR DPL-0036] Detailed placement failed.
+
+The placement lifts fillers only in a window around each moving cell (four cell widths or 2 um to each side, two rows up and down), and that buffer found no room in its window. The placement now runs again with every window twice as wide, at most twice, when the placer fails (commit after d5ff012). That change has not been run: ECO A's stage has no database before its route from this run.
