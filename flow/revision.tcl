@@ -1042,9 +1042,27 @@ proc violation_nets {report} {
 # a pin without an access point (DRT-1231): the pins that it names are read from the stage's log
 # and released as above, the block is routed globally again for their guides, and the route
 # runs again, at most three times.
+# The base's route left its access points in the database. With the kept nets held, the router
+# computes access only for the pins that it routes, and its write-back of access points into a
+# database that still holds the base's crashed (signal 11 in dbITerm::setAccessPoint, run T005);
+# a route of three nets with every other net held crashed the same way, and passed once the
+# stored access points were removed. So they are removed before each route.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  set count 0
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+    incr count
+  }
+  puts "revision: $count stored access points removed before the detailed route"
+}
 proc route_held {iterations} {
   set attempts 0
   while 1 {
+    clear_access_points
     hold_kept
     set failed [catch {detailed_route -output_drc $::reports/6_revision_drc.rpt -droute_end_iter $iterations -verbose 1} message]
     unhold_kept
@@ -1085,10 +1103,10 @@ proc count_violations {} {
 
 # First round: the changed nets, with every kept net held. Its passes stop improving at a few
 # hundred violations where a changed net cannot pass a kept wire (run T005: 448 after the sixth
-# pass, 368 after the ninth, most of them shorts on M2), so it ends after ten.
+# pass, 368 after the ninth, 354 after the tenth, most of them shorts on M2), so it ends after six.
 set log_path $build/logs/revision.log
 set kept_prints [wire_prints]
-route_held 10
+route_held 6
 set violations [count_violations]
 puts "revision: $violations violations after the first round of detailed routing"
 # Second round: the nets named in the violations that are left lose their wires, kept nets among
