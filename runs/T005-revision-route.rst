@@ -82,12 +82,29 @@ The first round repeated the second start's passes exactly (11,449 after the fir
     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
     4# drt::io::Writer::updateDb(odb::dbDatabase*, drt::RouterConfiguration*, bool, bool)
 
-The held nets' pins are left out of the router's pin access (pins on special nets are not routed), while the database read from the base keeps the access points that the base's route stored for every pin; the write-back of access points then fails. The closing notes of the sign-off tool name the same crash for this way of holding nets in a session read from an ``.odb``, and hold them in a session read from DEF instead. That is the next step, and was not reached in this run:
+The held nets' pins are left out of the router's pin access (pins on special nets are not routed), while the database read from the base keeps the access points that the base's route stored for every pin. Two short routes in a scratch session on the same database tell the two apart: three of the changed nets routed, every other net held (the kept nets as in the stage, the other changed nets as special nets without shapes or guides), one pass:
 
-- the route of the changed nets in a session of its own, read from the stage's DEF before the route (no stored access points), with the kept nets held there;
-- the routed nets' wires brought back into the stage's database, or the stage continued from that session's database, with the kept nets' wire codes compared against the start as the stage does now.
+.. list-table::
+   :header-rows: 1
 
-The stage of commit d5ff012 therefore stops in its detailed route, and ECO B has no routed database from this run.
+   * - stored access points
+     - violations after the passes
+     - write-back
+   * - kept (28,216)
+     - 2, then 1
+     - signal 11, as above
+   * - removed first (``clearPrefAccessPoints`` on every pin, ``dbAccessPoint_destroy`` on each)
+     - 2, then 1
+     - completes
+
+The stage now removes the stored access points before each held route (commit 36ca3e5), and its first round ends after six passes, where the second start stood at 448 violations.
+
+Fourth start
+------------
+
+Commit 36ca3e5, resumed from the same database, at 11:49.
+
+(its results follow below if it ended within this record's time)
 
 ECO A
 -----
