@@ -104,7 +104,19 @@ Fourth start
 
 Commit 36ca3e5, resumed from the same database, at 11:49.
 
-(its results follow below if it ended within this record's time)
+::
+
+   revision: 28216 stored access points removed before the detailed route
+   revision: 77488 nets that keep their wires held as special nets, 1614415 shapes
+   [INFO DRT-0199]   Number of violations = 11449.
+   ...
+   [INFO DRT-0199]   Number of violations = 448.
+   [INFO DRT-0199]   Number of violations = 403.
+   revision: 77488 held nets made regular again
+   revision: 403 violations after the first round of detailed routing
+   revision: second round of detailed routing for 416 nets named in the violations, 159 of them kept nets
+
+The passes repeated the second start's figures exactly, and the router's write-back completed on the full block with the stored access points removed. ``-droute_end_iter 6`` gives seven passes (the pass count in the stage's comment, six, is one short). Five clock nets named in the first round's violations keep their wires, as the stage leaves clock nets alone; the violations on them are left to the second round's nets around them. The second round (416 nets, 159 of them kept nets) was running at 13:05 when this record was last written; its result, the kept nets' wire comparison, the stage's extraction and timing, GDS and sign-off of ECO B are not in this run.
 
 ECO A
 -----
