@@ -116,31 +116,20 @@ Commit 36ca3e5, resumed from the same database, at 11:49.
    revision: 403 violations after the first round of detailed routing
    revision: second round of detailed routing for 416 nets named in the violations, 159 of them kept nets
 
-The passes repeated the second start's figures exactly, and the router's write-back completed on the full block with the stored access points removed. ``-droute_end_iter 6`` gives seven passes (the pass count in the stage's comment, six, is one short). Five clock nets named in the first round's violations keep their wires, as the stage leaves clock nets alone; the violations on them are left to the second round's nets around them. The second round (416 nets, 159 of them kept nets) was running at 13:05 when this record was last written; its result, the kept nets' wire comparison, the stage's extraction and timing, GDS and sign-off of ECO B are not in this run.
-
-ECO A
------
-
-ECO A's layout stage ran beside ECO B's starts (commit a70cda5, its first run with the strict list at 6,886 added cells). A first start was stopped for memory during ECO B's first route. The second (log excerpt):
+The passes repeated the second start's figures exactly, and the router's write-back completed on the full block with the stored access points removed. ``-droute_end_iter 6`` gives seven passes (the pass count in the stage's comment, six, is one short). Five clock nets named in the first round's violations keep their wires, as the stage leaves clock nets alone. The second round then stopped:
 
 ::
 
-   revision: 52440 changes, 0 renamed, 6886 cells added (2 registers), 763 pins moved, 4269 cells removed
-   revision: 6886 cells placed, 78723 fillers lifted around them and 54609 put back
-   revision: 13 registers given their start cells back after the design repair
-   revision: after the design repair WNS -1372.1 ps, TNS -783202.5 ps at SS
-   revision: 51 registers given their start cells back after the setup repair
-   revision: after the setup repair and the registers' restore WNS -532.4 ps, TNS -302848.0 ps at SS
+   revision: 12749 stored access points removed before the detailed route
+   revision: 7584 nets that keep their wires held as special nets, 273073 shapes
+   [ERROR DRT-0218] Guide is not connected to design for net net15274
+   Error: revision.tcl, 1144 DRT-0218
 
-   revision: after the second setup repair WNS -450.1 ps, TNS -228150.0 ps at SS
-   revision: repair changed 4267 cells, 2354 of them by a Vt swap in place
+Only 7,584 nets had wires before the second round: the first round's own nets. The router's write-back had removed the wires of the 77,488 held nets as well, although they were special nets during the route, and the global route for the second round then gave them guides that the router could not join to their pins. Holding kept nets as special nets in the stage's own database therefore loses their wires. The stage's comparison of the kept nets' wire codes, which runs after the route, would have failed on this; it was not reached.
 
-ECO A's change list leaves it 450.1 ps short at SS before its route, against +7.8 ps for ECO B: its strict cone copies (123 registers copied gate by gate from the resynthesized netlist) bring the new netlist's own structure into the arbiter's grant logic, which the repair with every register held at its start cell and place does not recover. The stage then stopped in the placement of the repair's cells, on one buffer of the design repair:
+What stands after this run:
 
-::
-
-   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
-   [INFO DPL-0035]  wire25058
-   [ERROR DPL-0036] Detailed placement failed.
-
-The placement lifts fillers only in a window around each moving cell (four cell widths or 2 um to each side, two rows up and down), and that buffer found no room in its window. The placement now runs again with every window twice as wide, at most twice, when the placer fails (commit after d5ff012). That change has not been run: ECO A's stage has no database before its route from this run.
+- Routing only the changed nets needs the kept nets' guides removed (T004 routed the whole block again otherwise), and the kept nets must not be ripped up (DRT-1231 on their flip-flop pins, first start).
+- Held as special nets, the changed nets route to a few hundred violations in six or seven passes (11,449, 4,244, 3,959, 936, 547, 448, 403).
+- The router's write-back crashes on the base's stored access points (removed first, it completes) and removes every net's wires, the held ones included.
+- So the route has to run in a session of its own, from a copy of the stage's database or its DEF, with the kept nets held there, and only the changed nets' wires may come back into the stage's database. That is the next step; ECO B has no routed database from this run, and the stage as committed (commit 36ca3e5) stops in its second round.
