@@ -325,7 +325,7 @@ Resets
    * - event
      - behaviour
    * - ``rst_n`` low
-     - Within 3 rising edges of ``clk`` after ``rst_n`` falls, ``s_axis_tready``, every ``rdN_req_ready`` and every ``rdN_rsp_valid`` are low, and they stay low while the core is in reset. Transfers taken before that edge are discarded with the rest of the core's state: stored rows, requests, responses, counters and the applied configuration. No transfer is taken while the core is in reset.
+     - Within 3 rising edges of ``clk`` after ``rst_n`` falls, ``s_axis_tready``, every ``rdN_req_ready`` and every ``rdN_rsp_valid`` are low, and they stay low while the core is in reset. Transfers taken before that edge are discarded with the rest of the core's state: stored rows, requests, responses, counters and the applied configuration. No transfer is taken while the core is in reset. From about 40 ``clk`` cycles after ``rst_n`` falls, the status registers read zero until the first snapshot after the release, and ``CONFIG_VALID`` reads 1 only from a snapshot taken once the core holds its configuration again.
    * - ``rst_n`` released
      - The core asks the register side for its configuration by a fresh handshake and applies it at once, since no frame is open. ``s_axis_tready`` and ``rdN_req_ready`` stay low until then, which takes at most 24 ``clk`` cycles after ``rst_n`` rises when ``hclk`` runs at 400 MHz with ``hresetn`` high. If the register side is in reset, the core waits for it.
    * - ``hresetn`` low

@@ -170,4 +170,4 @@ Each port's response queue has room for the rows in flight. A generator issues a
 Crossings
 ---------
 
-Both crossings are four-phase handshakes on levels, each level passed through ``ptm_sync``, with the data held steady by the sending side while its request is high. The core raises ``config_want`` after its reset and ``config_alive`` while it is out of reset. The register side sends a written set only to a live core, drops a request that is under way when the core goes into reset, and marks with ``config_fresh`` a set that was sent after the core asked. Only a fresh set raises ``core_ready``. The status snapshot goes the other way under ``status_req`` and ``status_ack``, and carries the events that happened since the previous snapshot.
+Both crossings are four-phase handshakes on levels, each level passed through ``ptm_sync``, with the data held steady by the sending side while its request is high. The core holds ``config_alive`` high while it is out of reset, and raises ``config_want`` at the same edge to ask for a set. The register side sends a written set only to a live core, drops a request that is under way when the core goes into reset, and drops the status snapshot that it holds. The two levels rise together but cross through separate synchronizers, so the register side decides the first set after a core reset from ``config_alive`` alone: it sends that set as soon as it sees the core live again and marks it with ``config_fresh``. ``config_want`` also marks a set fresh, for a core reset too short for ``hclk`` to see. Only a fresh set raises ``core_ready``, because a set sent before the core's reset may reach it after the release. The status snapshot goes the other way under ``status_req`` and ``status_ack``, and carries the events that happened since the previous snapshot.

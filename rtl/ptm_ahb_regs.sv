@@ -71,6 +71,7 @@ module ptm_ahb_regs (
   logic        config_ack_sync;
   logic        config_want_sync;
   logic        config_alive_sync;
+  logic        need_fresh;
   logic        settled;
   logic        send;
   logic        abandon;
@@ -162,7 +163,10 @@ module ptm_ahb_regs (
     .sync_out (config_want_sync)
   );
 
-  ptm_sync u_config_alive_sync (
+  // starts high, so that a core that runs through a register reset is not sent the reset values
+  ptm_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_config_alive_sync (
     .clk      (hclk),
     .reset    (reset),
     .async_in (config_alive),
@@ -170,11 +174,26 @@ module ptm_ahb_regs (
   );
 
   // Written sets wait while the core is in reset, and a request under way is abandoned, so
-  // that the core asks afresh once released and gets every write made meanwhile. The core may
-  // capture the held set for three clk cycles after the request drops here, so no new set is
-  // loaded in the first cycle after a reset or an abandoned request.
-  assign send = ~config_req & ~config_ack_sync & ((config_dirty & config_alive_sync) | config_want_sync) & settled;
+  // that the core gets every write made meanwhile. The core may capture the held set for
+  // three clk cycles after the request drops here, so no new set is loaded in the first cycle
+  // after a reset or an abandoned request.
+  // config_alive and config_want rise at the same clk edge, and their synchronizers may
+  // resolve an hclk edge apart. The first set after a core reset is therefore decided by
+  // config_alive_sync alone and always goes out marked fresh. config_want_sync only covers a
+  // core reset too short for this side to see.
+  assign send = ~config_req & ~config_ack_sync & config_alive_sync & settled &
+                (need_fresh | config_want_sync | config_dirty);
   assign abandon = config_req & ~config_alive_sync;
+
+  always_ff @(posedge hclk) begin
+    if (reset) begin
+      need_fresh <= 1'b0;
+    end else if (~config_alive_sync) begin
+      need_fresh <= 1'b1;
+    end else if (send) begin
+      need_fresh <= 1'b0;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (reset) begin
@@ -208,9 +227,9 @@ module ptm_ahb_regs (
     .gated_clk   (held_clk)
   );
 
-  // only a set sent after the core asked for one ends the core's start-up
+  // only a set sent after the core came out of reset ends the core's start-up
   always_ff @(posedge held_clk) begin
-    config_fresh <= config_want_sync;
+    config_fresh <= need_fresh | config_want_sync;
     config_enable <= ctrl_enable;
     config_port_hold <= ctrl_port_hold;
     config_width <= width;
@@ -239,7 +258,10 @@ module ptm_ahb_regs (
         status_ack <= 1'b0;
       end
       captured <= capture;
-      if (capture) begin
+      // a core in reset drops the old snapshot, also one captured as its request falls
+      if (~config_alive_sync) begin
+        shadow_valid <= 1'b0;
+      end else if (capture) begin
         shadow_valid <= 1'b1;
       end
     end
@@ -264,7 +286,7 @@ module ptm_ahb_regs (
 
   assign config_busy = config_dirty | (config_req & carries_write);
 
-  // status registers read zero until the first snapshot after a reset
+  // status registers read zero until the first snapshot after either reset
   always_comb begin
     status_value = '0;
     case (phase_address)
