@@ -57,7 +57,7 @@ The write path is refused for at most two cycles in a row. In any three consecut
 
 The data returned is the same in every case. A lane reads only rows that are written and still resident, and a write stores a row that no admitted window reads, so a write and a read on one bank never touch the same word, and their order in the bank is free. A port that loses to the write delivers its row one cycle later, and the order of rows and responses is unchanged.
 
-In the base each port is granted in at least 7 of every 8 cycles of the sustained four-port sweep. With ECO A the reference model gives each port at least 5 grants in every 8 cycles of that sweep and at least 99.19% on average. This misses the specification's limit of 7 of 8 (see Grant figures).
+In the base each port is granted in at least 7 of every 8 cycles of the sustained sweep. With ECO A the reference model gives each port at least 5 grants in every 8 cycles of that sweep and at least 99.19% on average. This misses the specification's limit of 7 of 8 (see Grant figures).
 
 Grant figures
 -------------
@@ -169,5 +169,5 @@ The ECO A testbench keeps every case of the base and adds the following. The los
      - ``hresetn`` alone is asserted in a cycle in which the count is 1 or 2.
      - The count and the guard cycle behave as without the reset.
    * - ``workload``
-     - The sustained four-port sweep of the base.
+     - The sustained sweep of the base.
      - It prints ``FIGURE grant_rate_pct``, ``FIGURE grant_min_of_8``, ``FIGURE write_losses_max``, ``FIGURE first_data_cycles`` and ``FIGURE window_cycles``. ``write_losses_max`` above 2 fails. The model predicts 99.19 and 5 for the grant figures, so ``grant_min_of_8`` is expected to miss its limit of 7 and is reported as a miss with its figure, never as a pass.

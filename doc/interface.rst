@@ -179,12 +179,12 @@ The block counts beats itself. A line always ends after ``WIDTH`` beats, and the
      - the beat is used as data, and the line ends by count
    * - ``tuser`` on a beat that is not the first of a line
      - ``tuser`` is ignored and the beat is used as data
-   * - ``tuser`` at a line start before the frame's last line
+   * - ``tuser`` at a line start after the first line, up to and including the frame's last line
      - a new frame starts with this beat, and the rows of the old frame that are not complete stay incomplete
 
 Beats after the last line of a frame and before the next ``tuser`` beat are taken and dropped, and recorded as an overflow (``IRQ_STATUS.OVERFLOW``). Beats that arrive before the first ``tuser`` beat after a reset of the core, or while the applied ``CTRL.ENABLE`` is clear, are taken and dropped without a flag.
 
-``s_axis_tready`` may be low at any time. It is low while the core is in reset, until the core has received its configuration after a reset (see Resets), while a frame start waits (see Frame start), and while the write path is full. At a sustained rate of one beat every second cycle, with the four-port sweep running, the block may throttle the input at frame starts and for a few cycles around some tile-row changes, and it takes at least 98% of that rate over a frame (the rate is the number of beats taken divided by half the number of cycles). The source in this figure makes one beat available every second cycle and offers the beats that are available back to back, as an image processor with a line buffer does. At a higher rate, ``s_axis_tready`` falls on some lines, because the four octaves produce up to 1.875 words for each input beat and the banks take one word a cycle.
+``s_axis_tready`` may be low at any time. It is low while the core is in reset, until the core has received its configuration after a reset (see Resets), while a frame start waits (see Frame start), and while the write path is full. On the sustained sweep (see Responses), the block may throttle the input at frame starts and for a few cycles around some tile-row changes, and it takes at least 98% of one beat every second cycle over a frame (the rate is the number of beats taken divided by half the number of cycles). The source in this figure makes one beat available every second cycle and offers the beats that are available back to back, as an image processor with a line buffer does. At a higher rate, ``s_axis_tready`` falls on some lines, because the four octaves produce up to 1.875 words for each input beat and the banks take one word a cycle.
 
 Storage and the band rule
 -------------------------
@@ -193,14 +193,14 @@ Every octave keeps its newest sixteen rows, that is two tile rows of eight rows.
 
 Before the first word of tile row t (t >= 2) of an octave is stored, tile row t-2 of that octave is retired. A retired tile row is no longer resident. From the cycle of retirement on, no new request that reads it is admitted, and the word of tile row t is stored only when every window that was admitted before and reads tile row t-2 has been read from the banks. Rows at y >= ``H >> o`` never retire.
 
-So at any time each octave has at most one complete resident tile row and the tile row being written. At one input beat every second cycle, a complete tile row of octave 0 stays resident for about 1,900 cycles.
+So an octave holds at most two complete resident tile rows, and only until the first word of the next tile row is stored. At one input beat every second cycle, a complete tile row of octave 0 stays resident for about 1,900 cycles.
 
 Read requests
 -------------
 
 A request names octave o, column c (signed) and tile row r. The window covers pixels x = 4c to 4c+7 and y = 8r to 8r+7 of octave o. Its parent is the 8x8 window at octave o+1 with origin x = 2c-4, y = 4r-4, so the window is the decimated bottom-right quarter of its parent. An octave 3 request has no parent and returns zero in bits 127 to 64.
 
-The request is taken into the port's request register at its handshake, and ``rdN_req_ready`` is low while that register is full. In every cycle after the handshake the waiting request is checked against the rows that it reads, in its own octave and in its parent's, leaving out rows that read as zero by the geometry above:
+The request is taken into the port's request register at its handshake, and ``rdN_req_ready`` is low while that register is full. Once ``rdN_req_valid`` is high, it stays high with the request unchanged until the handshake. In every cycle after the handshake the waiting request is checked against the rows that it reads, in its own octave and in its parent's, leaving out rows that read as zero by the geometry above:
 
 1. If any of those rows lies in a retired tile row, the request is answered at once with eight rows of zero data, each with ``rdN_rsp_error`` high, and ``IRQ_STATUS.READ_ERROR`` is set.
 2. Otherwise, if every one of those rows is written, the request is admitted.
@@ -227,22 +227,22 @@ Each request is answered by eight response rows, in request order for each port.
    * - back-to-back windows of one port, request offered while the previous window is read
      - no idle cycle between the last row of one and the first row of the next
 
-Contention for the banks can add cycles to any row. On a sustained sweep with four ports and the input at one beat every second cycle, each port delivers at least 7 rows in every 8 cycles once its first pass is over.
+Contention for the banks can add cycles to any row. On the sustained sweep, in which each of the four ports reads its quarter of the newest complete tile row of octave 0 in whole tiles from an even column and the input offers one beat every second cycle, each port delivers at least 7 rows in every 8 cycles once its first pass is over. Other access patterns have no stated figure.
 
 Frame start
 -----------
 
-When a ``tuser`` beat arrives while a frame is open, the beat is held in the block (``s_axis_tready`` falls) until all of the following hold:
+When a ``tuser`` beat arrives while a frame is open, it is taken at its handshake and held in the block, and ``s_axis_tready`` stays low for the beats after it until all of the following hold:
 
 1. every word of the previous frame has been stored;
 2. for every port N with ``PORT_HOLD[N]`` set, a request with ``rdN_req_last`` high has been admitted or answered with the error response since the previous frame start, and its rows have all been read from the banks;
 3. every admitted window of every port has been read from the banks.
 
-While the beat is held, a port with ``PORT_HOLD[N]`` set is still admitted up to and including its request marked last, and no other request is admitted. Once the conditions hold, the newest configuration received from the registers is applied, the row counts of every octave restart at zero, no tile row is retired, and the beat is taken as the first of the new frame. After a request marked last has been admitted on a port with ``PORT_HOLD[N]`` set, that port admits no further request until the next frame start. With ``PORT_HOLD[N]`` clear, ``rdN_req_last`` has no effect.
+While the beat is held, a port with ``PORT_HOLD[N]`` set is still admitted up to and including its request marked last, and no other request is admitted. A request taken up to one rising edge after the ``tuser`` beat's handshake can still be admitted against the old frame. Once the conditions hold, the newest configuration received from the registers is applied, the row counts of every octave restart at zero, no tile row is retired, and the held beat becomes the first of the new frame. After a request marked last has been admitted on a port with ``PORT_HOLD[N]`` set, that port admits no further request until the next frame start. With ``PORT_HOLD[N]`` clear, ``rdN_req_last`` has no effect.
 
 A request that a held port sends after its last one waits in the request register unchecked until the next frame start, and is then checked against the new frame, so that it can't get the old frame's error response. While a frame start waits, the error response is not held back. If the previous frame was cut short by an early ``tuser`` beat, a waiting request on a held port can need rows that will never be written. Once every word of the previous frame has been stored, such a request is answered with the error response, so that the frame start can proceed.
 
-The first ``tuser`` beat after a reset of the core does not wait, because no frame is open. A frame start that applies a clear ``ENABLE`` opens no frame either. Its beats are dropped without being counted into lines, so the next ``tuser`` beat is a frame start wherever it falls, and it waits only until every admitted window has been read from the banks. Every ``tuser`` beat at a line start is a frame start, whether or not the applied ``ENABLE`` is set, so a configuration that sets ``ENABLE`` takes effect at the next ``tuser`` beat and that frame is stored. The stripe width and height used to zero pixels in a response are those applied when the window was admitted, so every row of a window uses one stripe's configuration.
+The first ``tuser`` beat after a reset of the core waits only until every admitted window has been read from the banks, because no frame is open. A frame start that applies a clear ``ENABLE`` opens no frame either. Its beats are dropped without being counted into lines, so the next ``tuser`` beat is a frame start wherever it falls, and it waits in the same way. Every ``tuser`` beat at a line start is a frame start, whether or not the applied ``ENABLE`` is set, so a configuration that sets ``ENABLE`` takes effect at the next ``tuser`` beat and that frame is stored. The stripe width and height used to zero pixels in a response are those applied when the window was admitted, so every row of a window uses one stripe's configuration.
 
 A frame is complete when its last line has been stored in every octave. The frame counter then advances and ``IRQ_STATUS.FRAME_DONE`` is set. The rows of a complete frame stay readable until the next frame start.
 
@@ -288,7 +288,7 @@ The registers occupy 4 KiB at the ``hclk`` side. Transfers are zero wait state, 
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0 ``CONFIG_VALID`` (the core holds a configuration), bit 1 ``FRAME_OPEN``, bit 2 ``FRAME_COMPLETE``, bit 3 ``ENABLED`` (applied ``ENABLE``), bit 4 ``CONFIG_BUSY`` (a written configuration has not yet reached the core; taken directly at the register side)
+     - bit 0 ``CONFIG_VALID`` (the core holds a configuration), bit 1 ``FRAME_OPEN`` (a frame started with ``ENABLE`` applied, until the next frame start, also once it is complete), bit 2 ``FRAME_COMPLETE``, bit 3 ``ENABLED`` (applied ``ENABLE``), bit 4 ``CONFIG_BUSY`` (a written configuration has not yet reached the core; taken directly at the register side)
    * - 0x018
      - ``FRAME_COUNT``
      - RO
@@ -298,23 +298,23 @@ The registers occupy 4 KiB at the ``hclk`` side. Transfers are zero wait state, 
      - ``ROWS_O0`` to ``ROWS_O3``
      - RO
      - 0x0
-     - bits 11 to 0, rows of octave o written in the current frame, counting rows below the frame's last line
+     - bits 11 to 0, rows of octave o stored in the current frame, ``H >> o`` once it is complete
    * - 0x040 + 4N
      - ``GRANT_N``
      - RO
      - 0x0
-     - cycles in which read port N was granted its banks, wrapping
+     - bits 31 to 0, cycles in which read port N was granted its banks, wrapping; every row of an admitted window counts, also a row that reads no bank, and an error response counts in neither ``GRANT_N`` nor ``STALL_N``
    * - 0x050 + 4N
      - ``STALL_N``
      - RO
      - 0x0
-     - cycles in which read port N asked for its banks and was not granted, wrapping
+     - bits 31 to 0, cycles in which read port N asked for its banks and was not granted, wrapping
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is a register output of the ``hclk`` domain.
 
 The configuration is ``CTRL``, ``WIDTH`` and ``HEIGHT``. After a write to any of them, the whole set is sent to the core by a handshake across the clock domains, and the core applies the newest set that it has received at the next frame start. Until the first frame start after a reset of the core, no frame is open, and the core applies every set at once when it arrives. ``STATUS.CONFIG_BUSY`` is clear once the newest written set has reached the core. Writes that arrive while a handshake is under way are sent in the following handshake. Reading a configuration register returns the value written, whether or not the core has applied it.
 
-The status registers (``STATUS`` to ``STALL_3``) show a snapshot that the core sends continually by a second handshake. A snapshot is at most about 40 ``clk`` cycles old when read. Events in the core set their ``IRQ_STATUS`` bits when the snapshot that carries them arrives. An event that happens during a reset of either domain may be lost.
+The status registers (``STATUS`` to ``STALL_3``) show a snapshot that the core sends continually by a second handshake. A snapshot is at most about 40 ``clk`` cycles old when read. Events in the core set their ``IRQ_STATUS`` bits when the snapshot that carries them arrives. ``FRAMING`` and ``OVERFLOW`` are recorded when the beat leaves the block's input register, which can be any number of cycles after its handshake while the write path is full. An event that happens during a reset of either domain may be lost.
 
 Resets
 ------
@@ -329,9 +329,9 @@ Resets
    * - ``rst_n`` released
      - The core asks the register side for its configuration by a fresh handshake and applies it at once, since no frame is open. ``s_axis_tready`` and ``rdN_req_ready`` stay low until then, which takes at most 24 ``clk`` cycles after ``rst_n`` rises when ``hclk`` runs at 400 MHz with ``hresetn`` high. If the register side is in reset, the core waits for it.
    * - ``hresetn`` low
-     - The registers take their reset values at the next rising edge of ``hclk``. No transfer has an effect while ``hresetn`` is low. ``hreadyout`` stays high and ``hrdata`` is zero. The core keeps running with its applied configuration, and a handshake under way is abandoned on both sides.
+     - The registers take their reset values at the next rising edge of ``hclk``. No transfer has an effect while ``hresetn`` is low. ``hreadyout`` stays high, and ``hrdata`` is zero from the first rising edge of ``hclk`` with ``hresetn`` low. The core keeps running with its applied configuration, and a handshake under way is abandoned on both sides.
    * - ``hresetn`` released
-     - A transfer in the first cycle after release takes effect normally. The core keeps the configuration that it holds until the next write to ``CTRL``, ``WIDTH`` or ``HEIGHT`` sends a new set.
+     - A transfer in the first cycle after release takes effect normally. The status registers read zero until the first snapshot after the release, at most about 40 ``clk`` cycles later. The core keeps the configuration that it holds until the next write to ``CTRL``, ``WIDTH`` or ``HEIGHT`` sends a new set.
 
 ``hresetn`` must be deasserted synchronously to ``hclk``, as AMBA requires, and its assertion is also taken at a rising edge of ``hclk``. ``rst_n`` may change at any time. Its assertion and its release both take effect at a rising edge of ``clk`` after synchronization, so every output of the core changes only at a rising edge of ``clk``. A low pulse of ``rst_n`` must span at least three rising edges of ``clk``, because a shorter one may be missed by the synchronizer.
 

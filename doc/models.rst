@@ -38,7 +38,7 @@ Properties, asserted at every edge:
 - no port loses more than one arbitration in a row (two with ECO A)
 - with ECO A, the write path never loses more than two arbitrations in a row
 
-With two ports the loser-first rule and the pointer give the same order, so this model cannot show that the loser-first rule is needed. The grant figures of the four-port sweep come from the reference model. The model leaves out the bank addresses, the write data and its band rule (checked in the band model), the halo, and the other six pairs, which can only remove conflicts.
+With two ports the loser-first rule and the pointer give the same order, so this model cannot show that the loser-first rule is needed. The grant figures of the sustained sweep come from the reference model. The model leaves out the bank addresses, the write data and its band rule (checked in the band model), the halo, and the other six pairs, which can only remove conflicts.
 
 Results
 -------

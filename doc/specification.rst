@@ -14,7 +14,7 @@ Pixels arrive in raster order, left to right along a line and line by line from 
 
 A decimator builds octave o+1 from octave o by the rounded mean ``(a+b+c+d+2)>>2`` of each 2x2 block. A tiling unit stores all four octaves in 8x8 tiles, sixteen rows per octave. A request on a read port names an octave, a column in units of 4 pixels and a tile row, and is answered by eight rows of 128 bits, the window row in the low half and the parent row in the high half. Pixels outside the stripe or the frame read as zero. The exact geometry, the admission rules and the response format are given in the interface document.
 
-Each port returns a window and its parent in 8 consecutive cycles. A request whose rows are stored is answered with its first row 8 cycles after its handshake, one below the limit of 9. On a sustained sweep by all four ports, with the input at one beat every second cycle (half its peak rate), each port is granted in at least 7 of every 8 cycles.
+Each port returns a window and its parent in 8 consecutive cycles. A request whose rows are stored is answered with its first row 8 cycles after its handshake, one below the limit of 9. On the sustained sweep, in which each of the four ports reads its quarter of the newest complete tile row of octave 0 in whole tiles from an even ``col`` and the input offers one beat every second cycle (half its peak rate), each port is granted in at least 7 of every 8 cycles. Other access patterns have no stated figure.
 
 Size
 ----
@@ -185,7 +185,7 @@ Each lane's bank advances by one, modulo 8, with each granted row, so the relati
 Registers
 ---------
 
-The AHB-Lite slave (32-bit, zero wait state) decodes 4 KiB. It holds the configuration (``CTRL`` with ``ENABLE`` and ``PORT_HOLD``, ``WIDTH``, ``HEIGHT``), the interrupt enables and status, and shows the core's state, the frame count, the rows written per octave and the grant and stall counts of every port. ``irq`` is a level output of the ``hclk`` domain. Offsets, fields, reset values and access rules are given under Registers in the interface document.
+The AHB-Lite slave (32-bit, zero wait state) decodes 4 KiB. It holds the configuration (``CTRL`` with ``ENABLE`` and ``PORT_HOLD``, ``WIDTH``, ``HEIGHT``), the interrupt enables and status, and shows the core's state, the frame count, the rows stored per octave and the grant and stall counts of every port. ``irq`` is a level output of the ``hclk`` domain. Offsets, fields, reset values and access rules are given under Registers in the interface document.
 
 Floorplan
 ---------

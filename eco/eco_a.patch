@@ -140,8 +140,8 @@
     * - back-to-back windows of one port, request offered while the previous window is read
       - no idle cycle between the last row of one and the first row of the next
  
--Contention for the banks can add cycles to any row. On a sustained sweep with four ports and the input at one beat every second cycle, each port delivers at least 7 rows in every 8 cycles once its first pass is over.
-+Contention for the banks can add cycles to any row. On a sustained sweep with four ports and the input at one beat every second cycle, each port delivers at least 5 rows in every 8 cycles once its first pass is over, and at least 99.19% of the cycles on average in the reference model, because the write path's priority after two losses costs a read lane its cycle. This is below the 7 of 8 of the base.
+-Contention for the banks can add cycles to any row. On the sustained sweep, in which each of the four ports reads its quarter of the newest complete tile row of octave 0 in whole tiles from an even column and the input offers one beat every second cycle, each port delivers at least 7 rows in every 8 cycles once its first pass is over. Other access patterns have no stated figure.
++Contention for the banks can add cycles to any row. On the sustained sweep, in which each of the four ports reads its quarter of the newest complete tile row of octave 0 in whole tiles from an even column and the input offers one beat every second cycle, each port delivers at least 5 rows in every 8 cycles once its first pass is over, and at least 99.19% of the cycles on average in the reference model, because the write path's priority after two losses costs a read lane its cycle. This is below the 7 of 8 of the base. Other access patterns have no stated figure.
  
  Frame start
  -----------

@@ -367,7 +367,7 @@
 +
 +A lane clamped to the edge reads word 0 of its rows alone and takes nothing from the halo store. The halo store then holds what a window at x = 0 leaves in it. It changes only which banks a following window claims, never the data that it returns.
  
- The request is taken into the port's request register at its handshake, and ``rdN_req_ready`` is low while that register is full. In every cycle after the handshake the waiting request is checked against the rows that it reads, in its own octave and in its parent's, leaving out rows that read as zero by the geometry above:
+ The request is taken into the port's request register at its handshake, and ``rdN_req_ready`` is low while that register is full. Once ``rdN_req_valid`` is high, it stays high with the request unchanged until the handshake. In every cycle after the handshake the waiting request is checked against the rows that it reads, in its own octave and in its parent's, leaving out rows that read as zero by the geometry above:
  
 @@ -211,7 +213,7 @@
  Responses
