@@ -218,7 +218,7 @@ $(addprefix revision-,$(REVISIONS)): revision-%: $(STAMPS)/gds
 	  "$(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(ROUTED_SETUP_MARGIN_PS) $(ECO_VT) $(GRT_ADJUSTMENTS) $(THREADS)" \
 	  "$(addprefix $(call revision_build,$*)/,6_final.odb 6_final.def 6_final.v 6_final.spef start.odb reports/4_scan_chains.rpt)" \
 	  $(call revision_build,$*)/stamps/patch $(STAMPS)/gds $(BUILD)/6_final.spef $(BUILD)/reports/4_scan_chains.rpt \
-	  flow/revision.tcl flow/revision_chains.tcl flow/final_swaps.tcl $(TREE_TIMING) $(wildcard eco/$*.access) -- \
+	  flow/revision.tcl flow/revision_chains.tcl flow/revision_route.tcl flow/final_swaps.tcl $(TREE_TIMING) $(wildcard eco/$*.access) -- \
 	  env FLOW_SDC=$(TREE_SDC) BASE_BUILD=$(BUILD) CHANGES=$(call revision_build,$*)/eco/changes.txt \
 	  ACCESS_PINS=$(wildcard eco/$*.access) \
 	  BUILD_DIR=$(call revision_build,$*) FLOW_VT="$(VT) $(ECO_VT)" $(OPENROAD) flow/revision.tcl

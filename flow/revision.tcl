@@ -912,68 +912,14 @@ if {!$resume} {
   write_db $build/6_2_revision_placed.odb
 }
 
-# The nets that keep their wires are held as special nets while the detailed router runs: each
-# keeps its wire, and gets a copy of the wire's shapes (segments with their extensions, vias) as
-# special wiring, which the router reads as fixed shapes of that net and never rips up. Their
-# guides are removed, since the router assigns tracks to every guide. With the kept nets left as
-# ordinary routed nets without guides (the first start of run T005), the first pass routed only
-# the changed nets, but the later passes ripped up kept nets beside violations and stopped on
-# their flip-flop pins with DRT-1231, which no access point computed for them could serve. With
-# guides for every net (run T004), the router routed the whole block a second time over the kept
-# wires and stalled at 5,084 violations. After the route the special copies are removed again.
-proc hold_kept {} {
-  set ::held {}
-  set boxes 0
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $pshape]} {
-        set shape [$pshape cget -shape]
-        if {[$shape isVia]} {
-          set point [$pshape cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
-        }
-        incr boxes
-      }
-    }
-    $net setSpecial
-    lappend ::held $net
-  }
-  puts "revision: [llength $::held] nets that keep their wires held as special nets, $boxes shapes"
-}
-proc unhold_kept {} {
-  foreach net $::held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-  }
-  puts "revision: [llength $::held] held nets made regular again"
-  set ::held {}
-}
+# Every detailed route runs in an openroad session of its own (flow/revision_route.tcl), on a copy
+# of this database, and only the wires of the nets that it routed are copied back. The router
+# reads the design at its first route in a session and keeps it. A second route in the same
+# session did not read it again and stopped on a net released after the first (DRT-0218, its
+# guides not connected to its pins, run T006).
 
-# the kept nets' wires as the router found them, to count those that it changed: each wire's
-# code, read path by path (layers, points and vias; a patch by its place in the code only)
+# a wire's code, read path by path: layers, points and vias, and a patch by its place only,
+# since the decoder's patch offsets cannot be read from Tcl
 proc wire_code {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -1011,9 +957,63 @@ proc wire_prints {} {
   }
   return $prints
 }
-# The detailed router can stop on a pin without an access point (DRT-1231), on a net that was
-# not touched. The pins that it names are read from the stage's log and released as above, the
-# block is routed globally again for their guides, and the route runs again, at most three times.
+
+# The nets without wires take theirs from the router's database. Every other net went into the
+# router's session held, so its wire there must be the one here: those that differ are counted
+# and keep this database's wire, whose shapes the router routed against.
+# dbWire append is meant for two blocks of one database. Both databases here hold the technology
+# of one file, so their layer and via numbers agree, and append matches the block's vias by name.
+# The router's new vias are copied in first, with the generate rule that dbVia_copy leaves out.
+proc take_routed_wires {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $path
+  set routed [[$routed_db getChip] getBlock]
+  set vias 0
+  foreach via [$routed getVias] {
+    if {[$block findVia [$via getName]] eq "NULL"} {
+      set copy [odb::dbVia_copy $block $via]
+      set rule [$via getViaGenerateRule]
+      if {$rule ne "NULL"} {
+        $copy setViaGenerateRule [$tech findViaGenerateRule [$rule getName]]
+      }
+      incr vias
+    }
+  }
+  set copied 0
+  set unrouted {}
+  set compared 0
+  set differ {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set source [[$routed findNet [$net getName]] getWire]
+    set wire [$net getWire]
+    if {$wire eq "NULL" && $source ne "NULL"} {
+      set wire [odb::dbWire_create $net]
+      $wire append $source
+      if {[$wire length] != [$source length] || [wire_code $wire] ne [wire_code $source]} {
+        error "revision: the copy of [$net getName]'s wire differs from the routed one"
+      }
+      incr copied
+    } elseif {$wire eq "NULL"} {
+      if {[dict exists $::reroute [$net getName]]} {
+        lappend unrouted [$net getName]
+      }
+    } else {
+      incr compared
+      if {$source eq "NULL" || [wire_code $source] ne [wire_code $wire]} {
+        lappend differ [$net getName]
+      }
+    }
+  }
+  odb::dbDatabase_destroy $routed_db
+  puts "revision: $copied routed wires and $vias vias copied from the router's session, [llength $unrouted] nets to route left without a wire"
+  puts "revision: $compared held nets' wires compared with the router's session, [llength $differ] differ [lrange $differ 0 4]"
+}
+
 # Nets named in the router's violations: its report lists each violation's sources, nets by
 # name among them.
 proc violation_nets {report} {
@@ -1039,14 +1039,15 @@ proc violation_nets {report} {
 }
 
 # A detailed route of the nets without wires, with every other net held. The router can stop on
-# a pin without an access point (DRT-1231): the pins that it names are read from the stage's log
-# and released as above, the block is routed globally again for their guides, and the route
+# a pin without an access point (DRT-1231): the pins that it names are read from its session's
+# log and released as above, the block is routed globally again for their guides, and the route
 # runs again, at most three times.
 # The base's route left its access points in the database. With the kept nets held, the router
 # computes access only for the pins that it routes, and its write-back of access points into a
 # database that still holds the base's crashed (signal 11 in dbITerm::setAccessPoint, run T005);
 # a route of three nets with every other net held crashed the same way, and passed once the
-# stored access points were removed. So they are removed before each route.
+# stored access points were removed. So they are removed before each route, and the access
+# points that the router computes stay in its session's database.
 proc clear_access_points {} {
   set block [ord::get_db_block]
   foreach iterm [$block getITerms] {
@@ -1061,32 +1062,37 @@ proc clear_access_points {} {
 }
 proc route_held {iterations} {
   set attempts 0
+  set ::env(ROUTE_IN) $::build/6_2_revision_route_in.odb
+  set ::env(ROUTE_OUT) $::build/6_2_revision_route_out.odb
+  set ::env(ROUTE_DRC) $::reports/6_revision_drc.rpt
+  set ::env(ROUTE_ITERATIONS) $iterations
+  set log $::build/logs/revision_route.log
   while 1 {
     clear_access_points
-    hold_kept
-    set failed [catch {detailed_route -output_drc $::reports/6_revision_drc.rpt -droute_end_iter $iterations -verbose 1} message]
-    unhold_kept
-    if {!$failed} {
+    write_db $::env(ROUTE_IN)
+    file delete -force $::env(ROUTE_OUT) $::env(ROUTE_DRC)
+    flush stdout
+    set failed [catch {exec openroad -exit -no_init -threads $::env(THREADS) flow/revision_route.tcl |& tee $log >@ stdout}]
+    if {!$failed && [file exists $::env(ROUTE_OUT)]} {
+      take_routed_wires $::env(ROUTE_OUT)
       return
     }
     incr attempts
+    set file [open $log]
     set pins {}
-    if {[file exists $::log_path]} {
-      set file [open $::log_path]
-      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
-        lappend pins $pin
-      }
-      close $file
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+      lappend pins $pin
     }
-    if {$attempts > 3 || ![llength $pins] || ![string match *DRT-1231* $message]} {
-      error $message
+    close $file
+    if {$attempts > 3 || ![llength $pins]} {
+      error "revision: the detailed route failed, see $log"
     }
     set released 0
     foreach pin [lsort -unique $pins] {
       incr released [release_pin $pin "the detailed router found no access point (DRT-1231)"]
     }
     if {!$released} {
-      error $message
+      error "revision: the detailed route failed on pins released already, see $log"
     }
     route_globally
   }
@@ -1104,7 +1110,6 @@ proc count_violations {} {
 # First round: the changed nets, with every kept net held. Its passes stop improving at a few
 # hundred violations where a changed net cannot pass a kept wire (run T005: 448 after the sixth
 # pass, 368 after the ninth, 354 after the tenth, most of them shorts on M2), so it ends after six.
-set log_path $build/logs/revision.log
 set kept_prints [wire_prints]
 route_held 6
 set violations [count_violations]
@@ -1144,7 +1149,7 @@ if {$violations} {
 }
 # the routed database, for a session that studies what the route left
 write_db $build/6_3_revision_routed.odb
-# kept nets whose wires the router changed: none while they are held, so this checks the hold
+# kept nets whose wires changed: none, since only the routed nets' wires are copied back
 
 set touched {}
 set touched_clock {}
