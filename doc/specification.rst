@@ -446,7 +446,7 @@ A revision is built by ``make revision-eco_a`` or ``make revision-eco_b`` from t
 
 1. ``eco/apply.sh`` writes a copy of the project with the revision's patch applied (``build/REVISION``), and the base's synthesis script synthesizes the patched RTL there.
 2. ``scripts/eco_patch.py`` compares the base's final netlist with the new synthesized netlist by simulation, finds the registers, clock-gate enables, macro inputs and outputs whose function changed, and writes the smallest change of the final netlist that it finds: cells added and removed, pins moved, and new scan flip-flops, each placed in a chain and on a clock leaf beside a register of the same logic. It starts from the registers listed in ``eco/REVISION.cones``, whose new cones are copied whole. A base net stands for a net of the new netlist only if it lies at most two logic levels deeper than that net (``--depth-slack 2``), and a change that the search makes at a pin may lengthen the paths through it by at most as much beyond the longer of their base depth and the new cone's depth, so that the patch does not chain a deep base cone into a shallow new one (run T003). The change list must agree with the new netlist at every endpoint on the build vectors and on as many fresh ones, and a register that differs on the fresh vectors gets its new cone copied in another round. Agreement on the vectors is no proof: the searches can choose a change that is right on every vector and wrong on a case that none of them reach. In run T004 the change lists that agreed on all build and fresh vectors failed sign-off's equivalence check at 59 registers of ECO B and 68 of ECO A. Each register that the check names (its ``points.txt``) is listed as ``strict`` in ``eco/REVISION.cones``, whose cone is then copied with no base net reused, and the check is run again on the new list; two passes for each revision gave lists that the check passes (run T004). The count of added cells is reported, and sign-off's goal judges it against 500.
-3. ``flow/revision.tcl`` applies the change list to a copy of the base's final database. New flip-flops join their sibling's leaf net and are stitched into its chain right after it. New cells start at the centre of their pins and are legalized with every other cell locked, and fillers are lifted only where new cells go. Repair runs with the final stage's margins and leaves the clock nets and tree cells untouched, so that it only mends paths that the change made worse. The registers stay where they are: a register that the design or setup repair gave another footprint gets its start cell back in place, and a second setup repair with the registers held mends what that cost, by sizing, Vt swaps, pin swaps and buffer removal only, since a buffer in front of a held register is refused (RSZ-3006). A swap of a register to another Vt keeps its pins and stays. Only nets whose pins changed, or whose cells moved or were resized, lose their wires and are routed again; a clock leaf that gains a flip-flop is the only clock net that is routed again. The block is routed globally for the guides of those nets, the nets that keep their wires lose their guides, and they are held as special nets while the detailed router runs, so that it neither routes them again nor rips them up. The route runs in two rounds: the nets named in the violations that the first leaves lose their wires and are routed again in the second, clock nets excepted. In the stage's own database the router's write-back removes the held nets' wires too (run T005), so the held route has to run in a session of its own and bring back only the changed nets' wires; until that is built, this step does not complete. The stage ends as the final stage does, with extraction, Vt swaps on the final wires and the views of the database.
+3. ``flow/revision.tcl`` applies the change list to a copy of the base's final database. New flip-flops join their sibling's leaf net and are stitched into its chain right after it. New cells start at the centre of their pins and are legalized with every other cell locked, and fillers are lifted only where new cells go. Repair runs with the final stage's margins and leaves the clock nets and tree cells untouched, so that it only mends paths that the change made worse. The registers stay where they are: a register that the design or setup repair gave another footprint gets its start cell back in place, and a second setup repair with the registers held mends what that cost, by sizing, Vt swaps, pin swaps and buffer removal only, since a buffer in front of a held register is refused (RSZ-3006). A swap of a register to another Vt keeps its pins and stays. Only nets whose pins changed, or whose cells moved or were resized, lose their wires and are routed again; a clock leaf that gains a flip-flop is the only clock net that is routed again. The block is routed globally for the guides of those nets, the nets that keep their wires lose their guides, and they are held as special nets while the detailed router runs, so that it neither routes them again nor rips them up. The route runs in two rounds: the nets named in the violations that the first leaves lose their wires and are routed again in the second, clock nets excepted. Each detailed route runs in an openroad session of its own on a copy of the stage's database, because the router reads the design only at its first route in a session (run T006). In that session each held net's wire is detached from its net while the router runs and attached again afterwards, since the router's write-back removes every attached wire (run T005). Only the routed nets' wires are copied back into the stage's database. This has been tried on a small stock design (run T006), not yet on the block. The stage ends as the final stage does, with extraction, Vt swaps on the final wires and the views of the database.
 4. The revision's GDS is streamed as the base's is.
 
 The revision is then signed off inside its copy, against the patched RTL and testbench, by ``signoff run signoff/ptm.toml -D variant=REVISION``. Its configuration adds a ``[frozen]`` table on the base's final database (clock tree, outline, pins and pin order kept) and a goal of at most 500 cells added plus cells moved. Sign-off's equivalence check is the proof of the revision against its patched RTL. ``check-macros`` compares the eighteen macros' places, status and orientation with the start database, and the scan shift simulation runs on the revision's chains.
@@ -550,7 +550,7 @@ One RTL change was made after freeze, for the reason that run C001 gives:
 Base netlist freeze
 ~~~~~~~~~~~~~~~~~~~
 
-The base's netlist and database are frozen as of commit e172c2e, whose RTL and flow scripts ``make`` rebuilt from a clean checkout at 8 threads in run R010, and which sign-off passed in run V007. The final netlist has 82,080 cells, fill and taps aside, with 12,698.6 um2 of cell area, 7,730 hold cells and 169 SLVT cells, and the synthesized netlist 69,037 cells. Both ECO revisions start from that build's final database (``build/ptm/6_final.odb``, copied to ``start.odb`` of each revision). From here on the base's RTL, constraints and flow stage scripts stay as they are, and the revisions change only their own files (``eco/``, ``flow/revision.tcl``, ``flow/revision_chains.tcl``, ``scripts/eco_patch.py`` and their sign-off configurations).
+The base's netlist and database are frozen as of commit e172c2e, whose RTL and flow scripts ``make`` rebuilt from a clean checkout at 8 threads in run R010, and which sign-off passed in run V007. The final netlist has 82,080 cells, fill and taps aside, with 12,698.6 um2 of cell area, 7,730 hold cells and 169 SLVT cells, and the synthesized netlist 69,037 cells. Both ECO revisions start from that build's final database (``build/ptm/6_final.odb``, copied to ``start.odb`` of each revision). From here on the base's RTL, constraints and flow stage scripts stay as they are, and the revisions change only their own files (``eco/``, ``flow/revision.tcl``, ``flow/revision_chains.tcl``, ``flow/revision_route.tcl``, ``scripts/eco_patch.py`` and their sign-off configurations).
 
 The freeze leaves out the synthesis hooks measured in run E002, which would have kept the grant decision and the request column as nets and kept apart the registers that the revisions need. Without them both change lists are over the 500-cell limit (run E003); the lists that pass sign-off's equivalence check add 4,340 cells (ECO B) and 6,886 (ECO A) (run T004).
 

@@ -29,7 +29,7 @@ Timing is the sign-off's, on the routed block with its own extraction, 5% derate
 | starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V007 |
 | static IR drop | at most 3% per rail | VDD 1.70%, VSS 2.19% (at the southwest line memory), at 164.7 mW on the workload | V007 |
 | routing and DRC | no marker | routing, DRC and LVS pass | V007 |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes, but the router's write-back removes the held nets' wires too, so the route has to move to a session of its own (not yet built); ECO A repairs to -450.1 ps at SS before its route; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | T004, T005, M002 |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes; the route now runs in a session of its own that keeps the held nets' wires, tried on a small stock design only (T006) and not yet on the block; ECO A repairs to -450.1 ps at SS before its route; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | T004, T005, T006, M002 |
 
 ## Documents
 
@@ -86,7 +86,7 @@ Known weaknesses: two mutants survive, and neither can be caught at the ports (s
 
 ECO revisions: neither is signed off. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table that lists each revision's new flip-flops as the clock tree's only new sinks, and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells. `scripts/eco_patch.py` chooses its changes by simulation; its lists of run T003 agreed with the new netlists on every build and fresh vector, but sign-off's equivalence check, run on the patched netlists before layout, found 59 registers of ECO B and 68 of ECO A whose next state differs (run T004). Each register that the check named is now copied strictly from the new netlist (`eco/eco_b.cones`, `eco/eco_a.cones`), and after two passes each both lists pass the check: 4,340 added cells for ECO B and 6,886 for ECO A, the figures of the instance goals' rows in `signoff/pending`. The check has not yet been run on a final netlist of either revision, which adds the repair's cells.
 
-ECO B's layout stage with that list (run T004) places its 4,340 cells, repairs from WNS -1,883.5 ps after the edit to +7.8 ps at SS with every register at its start cell and place and the clock tree untouched, and globally routes without overflow, rerouting 32 clock leaves, each of which gained a new register. T004's detailed route did not converge (5,084 violations after eight passes) because every net had guides and the router routed the whole block again over the kept wires (run T005). The stage now removes the kept nets' guides and holds the kept nets as special nets while the router runs, so that only the changed nets are routed: on ECO B's database before its route, the router's passes went from 11,449 violations to 354 in ten passes without touching a kept net (run T005). Left as ordinary routed nets without guides, kept nets were ripped up beside violations and stopped the router on their flip-flop pins (DRT-1231). In a session read from the `.odb`, the held route then crashed while the router wrote its access points back into the database (commit d5ff012), on the access points that the base's route had stored; with them removed the write-back completes, but it also removes the wires of every net, the held ones included, so the second round found only its own nets' wires and stopped (DRT-0218, run T005). The held route has to run in a session of its own, with only the changed nets' wires brought back into the stage's database; that is not yet built. ECO A's stage (run T005) places its 6,886 cells, repairs only to WNS -450.1 ps at SS, and stopped when the placer found no room for one repair buffer (DPL-0036); the placement now retries with wider windows, not yet run. Not yet run to the end: either revision's detailed route, GDS, views and sign-off. `make signoff` passes the base; for the revisions it runs the layout stages, which have not yet completed (ECO B stops in its second round of detailed routing, ECO A in its placement, run T005).
+ECO B's layout stage with that list (run T004) places its 4,340 cells, repairs from WNS -1,883.5 ps after the edit to +7.8 ps at SS with every register at its start cell and place and the clock tree untouched, and globally routes without overflow, rerouting 32 clock leaves, each of which gained a new register. T004's detailed route did not converge (5,084 violations after eight passes) because every net had guides and the router routed the whole block again over the kept wires (run T005). The stage now removes the kept nets' guides and holds the kept nets as special nets while the router runs, so that only the changed nets are routed: on ECO B's database before its route, the router's passes went from 11,449 violations to 354 in ten passes without touching a kept net (run T005). Left as ordinary routed nets without guides, kept nets were ripped up beside violations and stopped the router on their flip-flop pins (DRT-1231). In a session read from the `.odb`, the held route then crashed while the router wrote its access points back into the database (commit d5ff012), on the access points that the base's route had stored; with them removed the write-back completes, but it also removes the wires of every net, the held ones included, so the second round found only its own nets' wires and stopped (DRT-0218, run T005). Each detailed route of the stage now runs in an openroad session of its own, on a copy of the stage's database: there every held net's wire is detached from its net while the router runs and attached again after, and only the routed nets' wires are copied back into the stage's database. A second route in the same session stopped on DRT-0218, since the router reads the design only at its first route in a session. On a small stock design (the ASAP7 `gcd` of OpenROAD-flow-scripts) both rounds left every held wire exactly as it was and routed every changed net (run T006); the stage itself has not been run on the block since. ECO A's stage (run T005) places its 6,886 cells, repairs only to WNS -450.1 ps at SS, and stopped when the placer found no room for one repair buffer (DPL-0036); the placement now retries with wider windows, not yet run. Not yet run to the end: either revision's detailed route, GDS, views and sign-off. `make signoff` passes the base; for the revisions it runs the layout stages, which have not yet completed (in run T005 ECO B stopped in its second round of detailed routing and ECO A in its placement).
 
 ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; sign-off's equivalence check passes on its patched netlist before layout (run T004), and the rest of its sign-off is not run.
 
