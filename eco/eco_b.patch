@@ -131,7 +131,7 @@
    always_ff @(posedge clk) begin
 --- a/model/ptm_model.py
 +++ b/model/ptm_model.py
-@@ -68,12 +68,13 @@
+@@ -70,12 +70,13 @@
      return (4 * row + 12 + i) % 16
  
  
@@ -147,7 +147,7 @@
  
  
  # pyramid
-@@ -370,8 +371,8 @@
+@@ -382,8 +383,8 @@
          masks = []
          tiles = []
          for i in range(8):

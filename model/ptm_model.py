@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import multiprocessing
 import random
 import sys
 import time
@@ -18,6 +19,7 @@ TILES_PER_PASS = 30
 GRANT_RATE_LIMIT = 87.5
 GRANT_MIN_OF_8_LIMIT = 7
 INPUT_RATE_LIMIT = 98.0
+ROW_AGE = 20
 
 # an injected fault shows that the checks catch it
 fault = None
@@ -26,7 +28,7 @@ fault = None
 mapping = "rotated"
 
 # readings of the ECO A guard
-ECO_A_VARIANTS = ("first", "free", "protect", "history")
+ECO_A_VARIANTS = ("first", "free", "protect", "history", "spare", "displaced")
 LOSS_WINDOW = 7
 
 
@@ -313,6 +315,7 @@ class Port:
         self.index = index
         self.delay = delay
         self.tile = 0
+        self.pass_row = None
         self.window = None
         self.last = None
         self.windows_in_frame = 0
@@ -323,16 +326,18 @@ class Port:
 
 
 class Window:
-    def __init__(self, col, row, masks, tiles):
+    def __init__(self, col, row, masks, tiles, error=False):
         self.col = col
         self.row = row
         self.masks = masks
         self.tiles = tiles
+        self.error = error
         self.cycle = 0
 
 
 class Sweep:
-    def __init__(self, rule, guard, delays, height=64, frames=2, width_words=MAX_WIDTH_WORDS, halo=HALO_COLS, trace=False, offer="pair", eco_a="first"):
+    def __init__(self, rule, guard, delays, height=64, frames=2, width_words=MAX_WIDTH_WORDS, halo=HALO_COLS, trace=False, offer="pair", eco_a="first",
+                 source=None, restart=False, lag=0):
         self.rule = rule
         self.offer = offer
         self.guard = guard
@@ -354,6 +359,7 @@ class Sweep:
         self.loss_count = [0] * PORTS
         self.recent_losses = [0] * PORTS
         self.protected = [0] * PORTS
+        self.displaced = [False] * PORTS
         self.write_losses = 0
         self.write_losses_max = 0
         self.first_offered = {}
@@ -361,6 +367,11 @@ class Sweep:
         self.watch = None
         self.arrivals = {}
         self.pass_starts = set()
+        # source: (beats held at the frame offer, cycles to its next beat less one)
+        self.source = source
+        self.restart = restart
+        self.lag = lag
+        self.row_written_at = {}
 
     def window_masks(self, port, col, row):
         octave = 0
@@ -394,11 +405,19 @@ class Sweep:
                 words = words[1:]
         return {bank_of(octave, band_row, word) for word in words}
 
-    def newest_row(self):
+    def newest_row(self, cycle=None):
         top = self.written[0] // 8
         for row in range(top, max(self.retired[0], 0) - 1, -1):
-            if admission(0, row, self.height, self.written, self.retired) == "admit":
-                return row
+            if admission(0, row, self.height, self.written, self.retired) != "admit":
+                continue
+            if self.lag and cycle is not None and not self.row_written_at.get(8 * row + 7, cycle) <= cycle - self.lag:
+                continue
+            return row
+        if self.lag:
+            # a row chosen from its age alone may have retired since, and its request gets the error response
+            for row in range(self.retired[0] - 1, -1, -1):
+                if self.row_written_at.get(8 * row + 7, cycle) <= cycle - self.lag:
+                    return row
         return None
 
     def order(self, cycle):
@@ -412,6 +431,8 @@ class Sweep:
             return sorted(rotation, key=lambda p: (not self.protected[p], not self.ports[p].lost))
         if self.guard and self.eco_a == "history":
             return sorted(rotation, key=lambda p: (-bin(self.recent_losses[p]).count("1"), not self.ports[p].lost))
+        if self.guard and self.eco_a == "displaced":
+            return sorted(rotation, key=lambda p: (not self.displaced[p], not self.ports[p].lost))
         return [p for p in rotation if self.ports[p].lost] + [p for p in rotation if not self.ports[p].lost]
 
     def guard_choice(self, offered, requests):
@@ -423,7 +444,7 @@ class Sweep:
         for entry in offered:
             if not asked >> bank_of(entry[0], entry[1] % 16, entry[2]) & 1:
                 return entry
-        if self.eco_a == "history":
+        if self.eco_a in ("history", "spare", "displaced"):
             # spare a port that has already lost within its window of eight cycles
             for entry in offered:
                 bank = bank_of(entry[0], entry[1] % 16, entry[2])
@@ -451,6 +472,11 @@ class Sweep:
         frame = 1
         line = beat = 0
         next_beat = 0
+        advance = 0
+        if self.source is not None:
+            held, phase = self.source
+            next_beat = 1 + phase - 2 * held
+            advance = 2 * held + 1 - phase
         ready = True
         start_pending = False
         frame_open = True
@@ -498,14 +524,19 @@ class Sweep:
                 frame_open = True
                 self.written = [0] * OCTAVES
                 self.retired = [0] * OCTAVES
+                self.row_written_at = {}
                 stored = {}
                 sweep_from = None
                 for port in self.ports:
                     port.windows_in_frame = 0
                     port.last = None
+                    port.pass_row = None
                 for word in words_of_beat(0, 0, width_words, height):
                     self.queue.append(word)
                 beat = 1
+                if self.source is not None:
+                    # the first beat is taken here, so the held count starts one cycle later
+                    next_beat = cycle + 2 + phase - 2 * held
 
             # write queue offers its two oldest words
             offers = []
@@ -542,7 +573,8 @@ class Sweep:
                     if requests[p] >> write_bank & 1:
                         self.protected[p] = LOSS_WINDOW + 1
             order = self.order(cycle)
-            granted = [False] * PORTS
+            self.displaced = [bool(priority) and bool(requests[p] >> write_bank & 1) for p in range(PORTS)]
+            granted = [port.window is not None and port.window.error for port in self.ports]
             for p in order:
                 if requests[p] and not requests[p] & taken:
                     granted[p] = True
@@ -587,6 +619,8 @@ class Sweep:
                 octave, y, word = write_entry
                 stored[(octave, y)] = stored.get((octave, y), 0) + 1
                 while stored.get((octave, self.written[octave]), 0) == row_words(width_words, octave):
+                    if octave == 0:
+                        self.row_written_at[self.written[0]] = cycle
                     self.written[octave] += 1
 
             # read ports
@@ -611,12 +645,20 @@ class Sweep:
 
             # admission for the next cycle
             if not start_pending:
-                row = self.newest_row()
+                row = self.newest_row(cycle)
                 if row is not None and sweep_from is None:
                     sweep_from = cycle
                 for port in self.ports:
-                    if port.window is None and row is not None and cycle >= sweep_from + port.delay:
+                    # the ports keep their start cycle while the source's lead moves the input
+                    if port.window is None and row is not None and cycle >= sweep_from + advance + port.delay:
+                        if self.restart and row != port.pass_row:
+                            port.tile = 0
+                        port.pass_row = row
                         col = 60 * port.index + 2 * port.tile
+                        if admission(0, row, self.height, self.written, self.retired) == "error":
+                            port.window = Window(col, row, [0] * 8, [set()] * 8, error=True)
+                            port.lost = False
+                            continue
                         masks, tiles = self.window_masks(port, col, row)
                         port.window = Window(col, row, masks, tiles)
                         port.lost = False
@@ -664,23 +706,42 @@ PHASES = [(0, 0, 0, 0), (0, 1, 2, 3), (0, 2, 4, 6), (0, 3, 5, 6), (3, 0, 2, 1), 
 RULES = ("loser_rotate", "loser_fixed", "least_recent")
 
 
-def sweep_figures(rule, guard, phases, height, frames, offer, verbose, eco_a="first"):
+def sweep_case(case):
+    rule, guard, delays, source, height, frames, offer, eco_a, restart, lag = case
+    result = Sweep(rule, guard, delays, height, frames, offer=offer, eco_a=eco_a, source=source, restart=restart, lag=lag).run()
+    result["input_rate_pct"] = 100.0 * result["beats_taken"] / max((result["cycles"] - result["start_held"]) / 2, 1)
+    return result
+
+
+def sweep_figures(rule, guard, phases, height, frames, offer, verbose, eco_a="first", sources=(None,), restart=False, lag=0, jobs=1):
+    cases = [(rule, guard, delays, source, height, frames, offer, eco_a, restart, lag) for source in sources for delays in phases]
+    if jobs > 1:
+        with multiprocessing.get_context("fork").Pool(jobs) as pool:
+            results = pool.map(sweep_case, cases)
+    else:
+        results = [sweep_case(case) for case in cases]
+
     total = None
-    for delays in phases:
-        result = Sweep(rule, guard, delays, height, frames, offer=offer, eco_a=eco_a).run()
+    by_source = {}
+    for case, result in zip(cases, results):
+        delays, source = case[2], case[3]
         if verbose:
-            print(f"  phases {delays}: rate {result['grant_rate_pct']:.2f}% min_of_8 {result['grant_min_of_8']} "
+            held = "" if source is None else f" held {source[0]} phase {source[1]}"
+            print(f"  phases {delays}{held}: rate {result['grant_rate_pct']:.2f}% min_of_8 {result['grant_min_of_8']} "
                   f"(port {result['worst_port']} from cycle {result['worst_cycle']}) peak fill {result['peak_fill']} "
                   f"throttled {result['throttled']} write priority {result['write_priority_cycles']}")
-        result["input_rate_pct"] = 100.0 * result["beats_taken"] / max((result["cycles"] - result["start_held"]) / 2, 1)
+        if source is not None:
+            by_source[source] = min(by_source.get(source, 8), result["grant_min_of_8"])
         if total is None:
             total = dict(result)
             total["worst_phases"] = delays
+            total["worst_source"] = source
             total["priority_cycles"] = result["write_priority_cycles"]
             continue
         total["grant_rate_pct"] = min(total["grant_rate_pct"], result["grant_rate_pct"])
         if result["grant_min_of_8"] < total["grant_min_of_8"]:
-            total.update(grant_min_of_8=result["grant_min_of_8"], worst_port=result["worst_port"], worst_cycle=result["worst_cycle"], worst_phases=delays)
+            total.update(grant_min_of_8=result["grant_min_of_8"], worst_port=result["worst_port"], worst_cycle=result["worst_cycle"],
+                         worst_phases=delays, worst_source=source)
         total["peak_fill"] = max(total["peak_fill"], result["peak_fill"])
         total["throttled"] = max(total["throttled"], result["throttled"])
         total["input_rate_pct"] = min(total["input_rate_pct"], result["input_rate_pct"])
@@ -691,11 +752,12 @@ def sweep_figures(rule, guard, phases, height, frames, offer, verbose, eco_a="fi
         total["write_losses_max"] = max(total["write_losses_max"], result["write_losses_max"])
         total["word_wait_max"] = max(total["word_wait_max"], result["word_wait_max"])
         total["priority_cycles"] += result["write_priority_cycles"]
+    total["by_source"] = by_source
     return total
 
 
-def print_trace(rule, guard, delays, height, frames, offer, cycle, span=12, eco_a="first"):
-    sweep = Sweep(rule, guard, delays, height, frames, trace=True, offer=offer, eco_a=eco_a)
+def print_trace(rule, guard, delays, height, frames, offer, cycle, span=12, eco_a="first", source=None, restart=False, lag=0):
+    sweep = Sweep(rule, guard, delays, height, frames, trace=True, offer=offer, eco_a=eco_a, source=source, restart=restart, lag=lag)
     sweep.run()
     for record in sweep.trace:
         if not cycle - span <= record[0] < cycle + 8 + span:
@@ -929,6 +991,10 @@ def main():
     parser.add_argument("--eco-a", choices=ECO_A_VARIANTS)
     parser.add_argument("--guard-oracle", action="store_true")
     parser.add_argument("--lead", type=int, default=0)
+    parser.add_argument("--input-sweep", action="store_true")
+    parser.add_argument("--held", type=int, nargs="+")
+    parser.add_argument("--source-phase", type=int, nargs="+", choices=[0, 1])
+    parser.add_argument("--jobs", type=int, default=1)
     arguments = parser.parse_args()
     fault = arguments.fault
     mapping = arguments.mapping
@@ -953,12 +1019,27 @@ def main():
 
     rule = arguments.rule
     eco_a = arguments.eco_a or "first"
+
+    # input timing: the source's held beats at the frame offer and its phase, with every pass
+    # restarted on a new tile row once its last row has been written for ROW_AGE cycles
+    sources = (None,)
+    restart = False
+    lag = 0
+    if arguments.input_sweep or arguments.held is not None or arguments.source_phase is not None:
+        held_counts = arguments.held if arguments.held is not None else range(5)
+        source_phases = arguments.source_phase if arguments.source_phase is not None else (0, 1)
+        sources = tuple((held, phase) for held in held_counts for phase in source_phases)
+        restart = True
+        lag = ROW_AGE
+
     print(f"sweep: mapping {mapping}, rule {rule}, write offer {arguments.offer}, {len(phases)} start phases, "
           f"{arguments.frames} frames of {arguments.height} lines at {MAX_WIDTH_WORDS} words"
-          + (f", ECO A reading {eco_a}" if arguments.eco_a else ""))
+          + (f", ECO A reading {eco_a}" if arguments.eco_a else "")
+          + (f", {len(sources)} input timings, passes restarted on a new tile row" if restart else ""))
     for guard, name in ((False, "base"), (True, "eco_a")):
         started = time.time()
-        total = sweep_figures(rule, guard, phases, arguments.height, arguments.frames, arguments.offer, arguments.verbose, eco_a)
+        total = sweep_figures(rule, guard, phases, arguments.height, arguments.frames, arguments.offer, arguments.verbose, eco_a,
+                              sources, restart, lag, arguments.jobs)
         print(f"FIGURE {name} grant_rate_pct {total['grant_rate_pct']:.2f}")
         print(f"FIGURE {name} grant_min_of_8 {total['grant_min_of_8']}")
         print(f"FIGURE {name} write_queue_peak {total['peak_fill']}")
@@ -972,9 +1053,14 @@ def main():
             print(f"FIGURE {name} write_losses_max {total['write_losses_max']}")
             print(f"FIGURE {name} word_wait_max {total['word_wait_max']}")
             print(f"FIGURE {name} priority_cycles {total['priority_cycles']}")
-        print(f"  worst window: port {total['worst_port']} from cycle {total['worst_cycle']} at phases {total['worst_phases']}, "
+        if restart:
+            for held in sorted({source[0] for source in sources}):
+                figures = " ".join(f"{total['by_source'][source]}" for source in sources if source[0] == held)
+                print(f"FIGURE {name} grant_min_of_8_held_{held} {figures}")
+        held = "" if total["worst_source"] is None else f" held {total['worst_source'][0]} phase {total['worst_source'][1]}"
+        print(f"  worst window: port {total['worst_port']} from cycle {total['worst_cycle']} at phases {total['worst_phases']}{held}, "
               f"{total['write_priority_cycles']} write priority cycles, {time.time() - started:.1f} s")
-        # the ECO A revision is not built yet, so its misses are reported as open
+        # ECO A's misses are listed in signoff/pending, so they are reported as open
         misses = failures if not guard or arguments.strict_eco else open_items
         if total["grant_rate_pct"] < GRANT_RATE_LIMIT:
             misses.append(f"{name}: grant_rate_pct {total['grant_rate_pct']:.2f} below {GRANT_RATE_LIMIT}")
@@ -983,7 +1069,8 @@ def main():
         if total["input_rate_pct"] < INPUT_RATE_LIMIT:
             misses.append(f"{name}: input_rate_pct {total['input_rate_pct']:.2f} below {INPUT_RATE_LIMIT}")
         if arguments.trace and total["worst_port"] is not None:
-            print_trace(rule, guard, total["worst_phases"], arguments.height, arguments.frames, arguments.offer, total["worst_cycle"], eco_a=eco_a)
+            print_trace(rule, guard, total["worst_phases"], arguments.height, arguments.frames, arguments.offer, total["worst_cycle"], eco_a=eco_a,
+                        source=total["worst_source"], restart=restart, lag=lag)
 
     for item in open_items:
         print("OPEN " + item)
