@@ -36,7 +36,7 @@ The bank of that word is reserved for the write. A read port with a lane that as
 The read port that lost to the write
 ------------------------------------
 
-A port that loses to the write is treated like any port that lost an arbitration. In the next cycle it ranks above every port that was granted, with the rotating pointer deciding among the ports that lost, and its lanes retry the same row. It gets no precedence beyond that cycle. Keeping such a port at the top of the order for the following seven cycles, or ranking every port by its losses over the last seven cycles, was tried in the reference model. Neither raised the fewest grants in any 8 cycles above 5 (run M002), and both would add state and a sort to the stall loop, which is the hardest timing path of the design.
+A port that loses to the write is treated like any port that lost an arbitration. In the next cycle it ranks above every port that was granted, with the rotating pointer deciding among the ports that lost, and its lanes retry the same row. It gets no precedence beyond that cycle. Keeping such a port at the top of the order for the following seven cycles, or ranking every port by its losses over the last seven cycles, was tried in the reference model. Neither raised the fewest grants in any 8 cycles above 5 (run M002), and both would add state and a sort to the stall loop, which is the hardest timing path of the design. Two changes aimed at the pass start were tried as well (run M003). In the first, a guard cycle in which lanes ask for every offered bank takes the word whose bank no port that has lost in the last seven cycles asks for. The second adds to it that a port that lost to the write ranks above every other port in the next cycle. Both give 5 of 8 on both sweeps of Grant figures, and the second gives the same figures as the first in every run.
 
 Outcomes at the ports
 ---------------------
@@ -57,40 +57,76 @@ The write path is refused for at most two cycles in a row. In any three consecut
 
 The data returned is the same in every case. A lane reads only rows that are written and still resident, and a write stores a row that no admitted window reads, so a write and a read on one bank never touch the same word, and their order in the bank is free. A port that loses to the write delivers its row one cycle later, and the order of rows and responses is unchanged.
 
-In the base each port is granted in at least 7 of every 8 cycles of the sustained four-port sweep. With ECO A the reference model gives each port at least 5 grants in every 8 cycles of that sweep and at least 99.19% on average. This misses the specification's limit of 7 of 8 (see Grant figures).
+In the base each port is granted in at least 7 of every 8 cycles of the sustained four-port sweep. With ECO A the reference model gives each port at least 4 grants in every 8 cycles of that sweep and at least 98.91% on average, once the sweep also moves the input against the ports' passes (run M003). This misses the specification's limit of 7 of 8 (see Grant figures).
 
 Grant figures
 -------------
 
-The figures come from the reference model's sustained sweep (``python3 model/ptm_model.py --eco-a free``), over two frames of 64 lines at 960 pixels, eight start phases and one input beat every second cycle.
+The figures come from two sweeps of the reference model, each over two frames of 64 lines at 960 pixels, eight start phases of the ports and one input beat every second cycle. In the phase sweep (``python3 model/ptm_model.py --eco-a free``) the ports start from the first admitted tile row and carry their columns on across a change of tile row. The input sweep (``--input-sweep``) also moves the input against the ports' passes. The stream source holds 0 to 4 beats when the frame is offered, gains its next beat one or two cycles later and then one every second cycle, and offers the beats that it holds back to back. The ports start at the same cycles whatever the source holds. For every request a port takes the newest tile row of octave 0 whose last row was written at least 20 cycles earlier, and it starts its pass again from its first column when that tile row changes. A request for a tile row that retired within those 20 cycles gets the error response, whose rows use no bank.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - base
-     - ECO A
+     - base, phase sweep
+     - ECO A, phase sweep
+     - base, input sweep
+     - ECO A, input sweep
    * - ``grant_rate_pct``, lowest port
      - 87.5
      - 100.00
      - 99.19
+     - 100.00
+     - 98.91
    * - ``grant_min_of_8``, fewest grants of any port in 8 cycles
      - 7
      - 8
      - 5
+     - 8
+     - 4
    * - write path, most losses in a row
      - 2 with ECO A
+     - 8
+     - 2
      - 8
      - 2
    * - input taken, % of one beat every second cycle
      - 98
      - 99.99
      - 99.99
+     - 99.88
+     - 99.97
 
-Every 8-cycle window with 5 grants lies at a pass start. There the ports begin their quarters within a few cycles of each other, and the first window of a pass has no halo, so ports 1 to 3 each read up to three banks in every cycle of it and up to 11 of the 16 banks are busy. In the base the write path then loses up to 8 cycles in a row, and it loses more than 5 in a row nowhere else. With ECO A the write forces its way in every third cycle, and each forced write holds one port back by a row. That port falls out of step with the others, and bringing the four ports back into step costs each of them a lost cycle, so a port that has already lost to the write loses again to a read or to the next forced write. Away from pass starts the fewest grants in 8 cycles is 6.
+The fewest grants of ECO A in 8 cycles depends on the timing of the input. Each figure below is the lowest over the eight start phases. The base gives 8 in every run.
 
-No rule that decides from the current cycle removes this. From the base's state in the cycle where the write path first loses, a search over every grant sequence, including sequences that hold reads back to let a write through, finds no sequence that honours the guard and keeps every port within one loss in 8 cycles over the next 16 cycles at 24 of 13,190 such points, all at pass starts. Starting 8 cycles earlier, a sequence exists at every point. An arbiter would therefore have to plan ahead from the rows that the ports will read next, which lies beyond an ECO of the arbiter. The ECO A revision keeps the guard as stated here, and its grant figure stays open with 5 of 8 as its best figure and the pass start as its cause.
+.. list-table:: ECO A in the input sweep, fewest grants of any port in 8 cycles
+   :header-rows: 1
+
+   * - beats held at the frame offer
+     - next beat 1 cycle later
+     - next beat 2 cycles later
+   * - 0
+     - 4
+     - 5
+   * - 1
+     - 5
+     - 4
+   * - 2
+     - 5
+     - 4
+   * - 3
+     - 4
+     - 4
+   * - 4
+     - 5
+     - 4
+
+Every 8-cycle window with 5 grants in the phase sweep lies at a pass start. There the ports begin their quarters within a few cycles of each other, and the first window of a pass has no halo, so ports 1 to 3 each read up to three banks in every cycle of it and up to 11 of the 16 banks are busy. In the base the write path then loses up to 8 cycles in a row, and it loses more than 5 in a row nowhere else. With ECO A the write forces its way in every third cycle, and each forced write holds one port back by a row. That port falls out of step with the others, and bringing the four ports back into step costs each of them a lost cycle, so a port that has already lost to the write loses again to a read or to the next forced write. Away from pass starts the fewest grants in 8 cycles of this sweep is 6.
+
+In the input sweep a change of tile row makes all four ports start new passes, and every window with 4 grants follows four pass starts in consecutive cycles, with the third port to start falling to 4. In the run with 3 held beats, the next beat one cycle later and start phases 0, 1, 2 and 3, ports 1, 2, 0 and 3 start their passes on tile row 5 in cycles 27391 to 27394. In cycle 27393 the forced write takes entry 0's bank from port 1, which then meets port 2 on banks 0, 4 and 12, and port 2 meets port 0. In 27396 the next forced write takes entry 0's bank 4 from ports 0 and 3, in 27397 the pointer favours port 3 over port 0, and in 27402 a third forced write takes bank 4 from port 0 again. Port 0 is granted in none of the first three cycles from 27395, in each of the next four and not in the last. The ports reach a window of 5 grants away from pass starts in this sweep as well.
+
+No rule that decides from the current cycle removes this. From the base's state in the cycle where the write path first loses, a search over every grant sequence of the phase sweep, including sequences that hold reads back to let a write through, finds no sequence that honours the guard and keeps every port within one loss in 8 cycles over the next 16 cycles at 24 of 13,190 such points, all at pass starts. Starting 8 cycles earlier, a sequence exists at every point. An arbiter would therefore have to plan ahead from the rows that the ports will read next, which lies beyond an ECO of the arbiter. The search has not been run on the input sweep. None of the readings tried in runs M002 and M003 reaches 7 of 8 in either sweep. The ECO A revision keeps the guard as stated here, and its grant figure stays open at 4 of 8, the figure that it reaches in the input sweep, with the forced writes at the pass starts after a change of tile row as its cause (run M003).
 
 Implementation
 --------------
@@ -130,11 +166,11 @@ The guard costs about 29 ps on the loop, close to one gate with its load, and le
 Verification
 ------------
 
-The reference model gives the figures above. ``--eco-a`` selects the reading of the guard (``first``, ``free``, ``protect``, ``history``), and the reading described here is ``free``. Without the option the model reports the first reading, as in run M001. ``--guard-oracle`` runs the search over grant sequences, and ``--lead`` sets how many cycles before the write's first loss it starts.
+The reference model gives the figures above. ``--eco-a`` selects the reading of the guard (``first``, ``free``, ``protect``, ``history``, ``spare``, ``displaced``), and the reading described here is ``free``. Without the option the model reports the first reading, as in run M001. ``--input-sweep`` runs the input sweep, ``--held`` and ``--source-phase`` pick some of its input timings, and ``--jobs`` runs its cases in parallel. It takes about 75 s with ``--jobs 4`` and runs outside CI. ``--guard-oracle`` runs the search over grant sequences, and ``--lead`` sets how many cycles before the write's first loss it starts.
 
 The stall model checks the guard with ``ECO_A`` set. ``GUARD_FREE_WORD`` selects the word choice described here and is set by default. With ``CHECK_WRITER`` set it asserts that the write path never loses more than two arbitrations in a row, and ``make -C model stall`` runs it without error in 100,058 states, with no deadlock. Bounds of one lost arbitration in a row, for the write path or for a port, fail, so both bounds of two are reached. With ``CHECK_OLDEST`` set the model shows entry 0 overtaken for three cycles in a row, which is why the bound is stated for the write path only.
 
-The base's testbench was run on the revision with ``signoff run signoff/ptm.toml --only design,bench`` in a copy made by ``eco/apply.sh eco_a``. The design check and 11 of the 12 runs pass, and every response row of every run matches the pyramid of its stimulus. The workload run fails on its grant check, as the model predicts, with ``grant_rate_pct`` 99.76 and ``grant_min_of_8`` 5, where the base gives 100.00 and 8 on the same testbench. None of the cases below has run yet.
+The base's testbench was run on the revision with ``signoff run signoff/ptm.toml --only design,bench`` in a copy made by ``eco/apply.sh eco_a``. The design check and 11 of the 12 runs pass, and every response row of every run matches the pyramid of its stimulus. The workload run fails on its grant check, as the model predicts, with ``grant_rate_pct`` 99.76 and ``grant_min_of_8`` 5, where the base gives 100.00 and 8 on the same testbench (run again in run M003 with the same figures). Its ports carry their columns on across a change of tile row, as in the phase sweep, so their passes do not all start again together and the run does not reach the 4 of 8 of the input sweep. None of the cases below has run yet.
 
 Testbench cases
 ---------------
@@ -170,4 +206,4 @@ The ECO A testbench keeps every case of the base and adds the following. The los
      - The count and the guard cycle behave as without the reset.
    * - ``workload``
      - The sustained four-port sweep of the base.
-     - It prints ``FIGURE grant_rate_pct``, ``FIGURE grant_min_of_8``, ``FIGURE write_losses_max``, ``FIGURE first_data_cycles`` and ``FIGURE window_cycles``. ``write_losses_max`` above 2 fails. The model predicts 99.19 and 5 for the grant figures, so ``grant_min_of_8`` is expected to miss its limit of 7 and is reported as a miss with its figure, never as a pass.
+     - It prints ``FIGURE grant_rate_pct``, ``FIGURE grant_min_of_8``, ``FIGURE write_losses_max``, ``FIGURE first_data_cycles`` and ``FIGURE window_cycles``. ``write_losses_max`` above 2 fails. The model's phase sweep predicts 99.19 and 5 for the grant figures, and its input sweep 98.91 and 4, so ``grant_min_of_8`` is expected to miss its limit of 7 and is reported as a miss with its figure, never as a pass.

@@ -459,7 +459,7 @@ The specification and the reference model come before the RTL.
 Reference model
 ~~~~~~~~~~~~~~~
 
-A Python model (``model/ptm_model.py``) computes the pyramid, the bank mapping and the response to each request, and models arbitration cycle by cycle. It gives the grant figures of the sustained sweep for the base and for ECO A before the arbiter RTL is written. Its own checks run in CI. With the mapping and arbitration as built, ``python3 model/ptm_model.py --check`` gives the base 100.00% and 8 grants in the worst 8 cycles with the input taken at 99.99% of half its peak rate, and ECO A 97.85% and 5 (run M001). The ECO A figure misses the limit of 7 and is open for that revision.
+A Python model (``model/ptm_model.py``) computes the pyramid, the bank mapping and the response to each request, and models arbitration cycle by cycle. It gives the grant figures of the sustained sweep for the base and for ECO A before the arbiter RTL is written. Its own checks run in CI. With the mapping and arbitration as built, ``python3 model/ptm_model.py --check`` gives the base 100.00% and 8 grants in the worst 8 cycles with the input taken at 99.99% of half its peak rate, and ECO A 97.85% and 5 (run M001). With ``--eco-a free --input-sweep`` the sweep also moves the input against the ports' passes, and the guard as built reaches 4 (run M003). The ECO A figure misses the limit of 7 and is open for that revision.
 
 Murphi models
 ~~~~~~~~~~~~~

@@ -40,3 +40,4 @@ W001,2026-12-24,e172c2e,views,10.7,0,7.2,,,,,"make views on the R010 base: LEF, 
 T003,2026-12-24,a49643b,detailed route,-11.6,-11.6,,0,,,,"ECO B: patch depth rule (3,244 cells, deepest input 23 levels as in the base); repair to -11.6 ps before route with registers kept; two routes stopped on DRT-1231 at 40% of the first pass, 39 GB, next to a repair buffer; ECO A 5,942 cells, stopped in its setup repair for memory"
 T004,2026-12-25,2eb007f,detailed route,7.8,0.0,,0,,,,"change lists checked by sign-off's equivalence check before layout: 59 ECO B and 68 ECO A registers differed, strict cone copies pass it at 4,340 and 6,886 added cells; ECO B repairs to +7.8 ps before its route (GRT-0703 fixed by routing globally after the repair); DRT-1231 again at the same base pin, retry passed it, route stalled at 5,084 violations after 8 iterations (50,340 after the first pass, 56,000 um more wire than the base) and was stopped; ECO A -1,372.1 ps after design repair, stopped for memory"
 T005,2026-12-25,36ca3e5,detailed route,7.8,0.0,,0,403,,,"ECO B route of the changed nets only: kept nets without guides reached 3,911 violations in two passes and stopped on kept flip-flop pins (DRT-1231); kept nets held as special nets reached 354 in ten passes without a stop, then the router crashed writing access points back on the base's stored ones; with those removed the first round ended at 403 after seven passes and a second round of 416 nets found the held nets' wires removed by the write-back and stopped (DRT-0218); ECO A repairs to -450.1 ps at SS before its route"
+M003,2026-12-25,6fe940e,model,,,,,,,,"ECO A input sweep (source holds 0 to 4 beats at the frame offer, passes restart on a new tile row): free 4 of 8, 98.91%; base 8 of 8; spare and displaced guard designs 5 of 8 on both sweeps, patch unchanged"

@@ -29,7 +29,7 @@ Timing is the sign-off's, on the routed block with its own extraction, 5% derate
 | starting utilization | 46% | 45.94% (die 246.888 x 205.740 um) | V007 |
 | static IR drop | at most 3% per rail | VDD 1.70%, VSS 2.19% (at the southwest line memory), at 164.7 mW on the workload | V007 |
 | routing and DRC | no marker | routing, DRC and LVS pass | V007 |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes, but the router's write-back removes the held nets' wires too, so the route has to move to a session of its own (not yet built); ECO A repairs to -450.1 ps at SS before its route; ECO A gives 5 grants in the worst 8 cycles in the model and the testbench | T004, T005, M002 |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes, but the router's write-back removes the held nets' wires too, so the route has to move to a session of its own (not yet built); ECO A repairs to -450.1 ps at SS before its route; ECO A gives 4 grants in the worst 8 cycles in the model once its sweep moves the input against the ports' passes (a port that loses to a forced write at a pass start loses again), and 5 in the testbench's workload run | T004, T005, M003 |
 
 ## Documents
 
@@ -60,6 +60,7 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 |---|---|
 | `signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
 | `python3 model/ptm_model.py --check` | reference model self-checks and the sweep's grant figures |
+| `python3 model/ptm_model.py --eco-a free --input-sweep --jobs 4` | ECO A's grant figures with the input moved against the ports' passes (outside CI, about 75 s) |
 | `make synth floorplan place` | synthesis, floorplan and placement of the base |
 | `make model` | Murphi models (outside CI) |
 | `make check-floorplan check-fourstate check-scan-shift check-slvt` | the project's own checks, each with a `-selftest` target that must see it fail (see `doc/checks.rst`) |
@@ -88,6 +89,6 @@ ECO revisions: neither is signed off. The build (`make revision-eco_a`, `make re
 
 ECO B's layout stage with that list (run T004) places its 4,340 cells, repairs from WNS -1,883.5 ps after the edit to +7.8 ps at SS with every register at its start cell and place and the clock tree untouched, and globally routes without overflow, rerouting 32 clock leaves, each of which gained a new register. T004's detailed route did not converge (5,084 violations after eight passes) because every net had guides and the router routed the whole block again over the kept wires (run T005). The stage now removes the kept nets' guides and holds the kept nets as special nets while the router runs, so that only the changed nets are routed: on ECO B's database before its route, the router's passes went from 11,449 violations to 354 in ten passes without touching a kept net (run T005). Left as ordinary routed nets without guides, kept nets were ripped up beside violations and stopped the router on their flip-flop pins (DRT-1231). In a session read from the `.odb`, the held route then crashed while the router wrote its access points back into the database (commit d5ff012), on the access points that the base's route had stored; with them removed the write-back completes, but it also removes the wires of every net, the held ones included, so the second round found only its own nets' wires and stopped (DRT-0218, run T005). The held route has to run in a session of its own, with only the changed nets' wires brought back into the stage's database; that is not yet built. ECO A's stage (run T005) places its 6,886 cells, repairs only to WNS -450.1 ps at SS, and stopped when the placer found no room for one repair buffer (DPL-0036); the placement now retries with wider windows, not yet run. Not yet run to the end: either revision's detailed route, GDS, views and sign-off. `make signoff` passes the base; for the revisions it runs the layout stages, which have not yet completed (ECO B stops in its second round of detailed routing, ECO A in its placement, run T005).
 
-ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7 in the model with each of four readings of the guard (run M002) and in the testbench's workload run. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; sign-off's equivalence check passes on its patched netlist before layout (run T004), and the rest of its sign-off is not run.
+ECO A (`eco/eco_a.patch`) misses the grant goal at 4 of 8 cycles against 7 in the reference model's input sweep, which moves the input against the ports' passes (run M003). When the tile row changes, the four ports start new passes in consecutive cycles, each reading up to three banks, and the forced write takes entry 0's bank from one of them. That port then loses again to a port that lost with it and to the next forced write. None of the six readings of the guard tried in the model reaches 7 (runs M002 and M003). The testbench's workload run, whose passes do not all start again at a change of tile row, gives 5 of 8. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; sign-off's equivalence check passes on its patched netlist before layout (run T004), and the rest of its sign-off is not run.
 
 `make signoff` must be run with the same `THREADS` (8) and `ECO` as the stages it reuses: both are part of each stage's stamp, and another value rebuilds from that stage.
