@@ -41,3 +41,4 @@ T003,2026-12-24,a49643b,detailed route,-11.6,-11.6,,0,,,,"ECO B: patch depth rul
 T004,2026-12-25,2eb007f,detailed route,7.8,0.0,,0,,,,"change lists checked by sign-off's equivalence check before layout: 59 ECO B and 68 ECO A registers differed, strict cone copies pass it at 4,340 and 6,886 added cells; ECO B repairs to +7.8 ps before its route (GRT-0703 fixed by routing globally after the repair); DRT-1231 again at the same base pin, retry passed it, route stalled at 5,084 violations after 8 iterations (50,340 after the first pass, 56,000 um more wire than the base) and was stopped; ECO A -1,372.1 ps after design repair, stopped for memory"
 T005,2026-12-25,36ca3e5,detailed route,7.8,0.0,,0,403,,,"ECO B route of the changed nets only: kept nets without guides reached 3,911 violations in two passes and stopped on kept flip-flop pins (DRT-1231); kept nets held as special nets reached 354 in ten passes without a stop, then the router crashed writing access points back on the base's stored ones; with those removed the first round ended at 403 after seven passes and a second round of 416 nets found the held nets' wires removed by the write-back and stopped (DRT-0218); ECO A repairs to -450.1 ps at SS before its route"
 T006,2026-12-25,39db5ba,detailed route,,,,,,,,"held route tried on the stock ASAP7 gcd of OpenROAD-flow-scripts (431 nets), not on the block, and the revision stage not rerun: the old hold lost all 423 held wires and its second round stopped (DRT-0218); with wires detached during the route all kept wires survive, but a second detailed_route in one session stops (DRT-0218, the router reads the design once per session); each route now runs in a session of its own and only the routed nets' wires are copied back: two trials, 413 to 427 nets held, every held wire unchanged, every changed net routed, check_drc found no marker beyond the 5 of the unchanged base, write_db and read_db kept all 431 wires"
+M003,2026-12-25,6fe940e,model,,,,,,,,"ECO A input sweep (source holds 0 to 4 beats at the frame offer, passes restart on a new tile row): free 4 of 8, 98.91%; base 8 of 8; spare and displaced guard designs 5 of 8 on both sweeps, patch unchanged"
