@@ -499,7 +499,7 @@ The self-checking top-level testbench (``tb/ptm_tb.sv``) is written from the int
      - isolated requests at each ``col`` mod 4 and each octave, tile rows 1 and 2, requests for rows not yet written, and two ports asking for one window in the same cycle at every phase of the arbiter's pointer (first rows after 8 and 9 cycles, one stall in all)
      - ``first_data_cycles`` (at most 9), ``window_cycles`` (8)
    * - ``reset_core``
-     - ``rst_n`` alone in mid-traffic, with ``tuser`` and a read request in the first cycle after release
+     - ``rst_n`` alone in mid-traffic, with ``tuser`` and a read request in the first cycle after release, resets inside configuration handshakes and around a configuration written during the reset, and a reset of 500 cycles after three stored frames. From 40 ``clk`` cycles into a reset the status registers must read zero, and ``STATUS``, read back to back across the release, may show ``CONFIG_VALID`` only once a ready output has risen
      -
    * - ``reset_ahb``
      - ``hresetn`` alone in mid-traffic, with an AHB access in the first cycle after release

@@ -6,6 +6,7 @@ module ptm_tb;
   localparam longint EVENT_DELAY = 300;
   localparam longint CONFIG_SETTLE = 60;
   localparam longint SNAPSHOT_AGE = 100;
+  localparam int STATUS_DROP = 40;
   localparam int MAX_FAILURES = 40;
 
   real clk_period;
@@ -335,11 +336,43 @@ module ptm_tb;
                      value, cycle - config_write_cycle));
   endfunction
 
+  // From STATUS_DROP clk edges into a core reset the status registers read zero, and after
+  // the release CONFIG_VALID stays clear until the core has taken its configuration, which
+  // the bench sees as the first ready to rise.
+  function automatic void check_reset_status(logic [11:0] word, logic [31:0] value);
+    string name;
+    if (!status_dropped)
+      return;
+    if (word == REG_STATUS) begin
+      if (!rst_n && value[3:0] != 0)
+        fail($sformatf("STATUS read 0x%02x %0d cycles into a core reset, expected 0 in bits 3 to 0",
+                       value, core_reset_edges));
+      if (rst_n && value[0])
+        fail($sformatf("STATUS read 0x%02x, CONFIG_VALID set %0d cycles after the core reset's release and before any ready rose",
+                       value, cycle - core_up_cycle));
+      return;
+    end
+    if (rst_n || value == 0)
+      return;
+    if (word == REG_FRAME_COUNT)
+      name = "FRAME_COUNT";
+    else if (word >= REG_ROWS && word < REG_ROWS + 12'd16)
+      name = $sformatf("ROWS_O%0d", (word - REG_ROWS) / 4);
+    else if (word >= REG_GRANT && word < REG_GRANT + 12'd16)
+      name = $sformatf("GRANT_%0d", (word - REG_GRANT) / 4);
+    else if (word >= REG_STALL && word < REG_STALL + 12'd16)
+      name = $sformatf("STALL_%0d", (word - REG_STALL) / 4);
+    else
+      return;
+    fail($sformatf("%s read %0d %0d cycles into a core reset, expected 0", name, value, core_reset_edges));
+  endfunction
+
   function automatic void check_read(logic [11:0] address, logic [31:0] value);
     logic [11:0] word;
     bit settled;
     word = {address[11:2], 2'b00};
     settled = status_settled();
+    check_reset_status(word, value);
     case (word)
       REG_CTRL:
         if (value != reg_ctrl)
@@ -1161,6 +1194,7 @@ module ptm_tb;
   // core reset monitor
 
   bit core_judge;
+  bit status_dropped;
   int core_reset_edges;
   int core_release_edges;
   bit tready_back;
@@ -1219,6 +1253,8 @@ module ptm_tb;
       core_release_edges = -1;
       core_up_cycle = -1;
       ready_seen = 0;
+      if (core_reset_edges == STATUS_DROP)
+        status_dropped = 1;
       if (core_reset_edges >= 3) begin
         if (core_judge) begin
           if (s_axis_tready)
@@ -1245,6 +1281,8 @@ module ptm_tb;
       core_reset_edges = 0;
       if (core_release_edges >= 0) begin
         core_release_edges++;
+        if (s_axis_tready || req_ready != 0)
+          status_dropped = 0;
         if (s_axis_tready && !tready_back) begin
           tready_back = 1;
           if (core_release_edges > 25)
@@ -1845,6 +1883,8 @@ module ptm_tb;
   task automatic test_reset_core();
     ptm_request first;
     int frame_index;
+    logic [31:0] status;
+    ahb_op_t status_reads [$];
     configure(32, 64, 32'h1);
     core_release();
     stream_gap = 1;
@@ -1911,6 +1951,90 @@ module ptm_tb;
       else
         probe_resident(0);
     end
+    cycles(EVENT_DELAY);
+    check_counters();
+
+    // status through a long core reset, from a fresh core with three frames stored
+    rst_n = 0;
+    cycles(4);
+    core_release();
+    configure(4, 16, 32'h1);
+    stream_gap = 0;
+    for (int f = 0; f < 3; f++)
+      push_lines(4, 16, 1);
+    wait_stream_sent();
+    probe_resident(0);
+    cycles(200);
+    check_status(32'h0F, 32'h1F);
+    check_counters();
+    if (frames_done != 3)
+      fail($sformatf("bench: %0d frames counted before the long core reset, expected 3", frames_done));
+    #(clk_period * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+    rst_n = 0;
+    cycles(100);
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_FRAME_COUNT, status);
+    for (int k = 0; k < 4; k++) begin
+      ahb_read(REG_ROWS + 12'(4 * k), status);
+      ahb_read(REG_GRANT + 12'(4 * k), status);
+      ahb_read(REG_STALL + 12'(4 * k), status);
+    end
+    while (core_reset_edges < 480)
+      @(tick);
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_FRAME_COUNT, status);
+    while (core_reset_edges < 490)
+      @(tick);
+    if (!status_dropped)
+      fail("bench: status registers not judged in the long core reset");
+
+    // back-to-back STATUS reads across the release, until well after the first snapshot
+    for (int k = 0; k < 80; k++)
+      status_reads.push_back(ahb_op(0, REG_STATUS, 0));
+    ahb_read_log.delete();
+    fork
+      ahb_sequence(status_reads);
+      begin
+        cycles(10);
+        core_release();
+      end
+    join
+    if (ahb_read_log.size() != status_reads.size())
+      fail($sformatf("bench: %0d STATUS reads logged of %0d", ahb_read_log.size(), status_reads.size()));
+    else if (!ahb_read_log[ahb_read_log.size() - 1][0])
+      fail($sformatf("STATUS read 0x%02x %0d cycles after the core reset's release, CONFIG_VALID still clear",
+                     ahb_read_log[ahb_read_log.size() - 1], cycle - core_up_cycle));
+    cycles(100);
+    check_status(32'h09, 32'h1F);
+    check_counters();
+
+    // a configuration written while the core is in reset, after a reset in mid-frame
+    configure(16, 32, 32'h1);
+    stream_gap = 1;
+    push_lines(16, 32, 1);
+    follow(4'b1111);
+    wait_lines(12);
+    #(clk_period * (0.1 + 0.8 * real'(rng.below(1000)) / 1000.0));
+    rst_n = 0;
+    cycles(12);
+    stream_flush = 1;
+    stream_hold = 1;
+    port_flush = 4'hF;
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = PORT_IDLE;
+    cycles(40 + rng.below(40));
+    ahb_write(REG_WIDTH, 6);
+    cycles(rng.below(10));
+    frame_index = frames.size();
+    push_lines(6, 32, 1);
+    core_release();
+    follow(4'b1111);
+    wait_stream_sent();
+    wait_quiet();
+    if (frames.size() != frame_index + 1 || !frames[frame_index].complete() || frames[frame_index].width != 48)
+      fail("the frame after a configuration written in a core reset was not taken at 6 words");
+    else
+      probe_resident(0);
     cycles(EVENT_DELAY);
     check_counters();
   endtask
@@ -3133,6 +3257,7 @@ module ptm_tb;
     release_pending = 0;
     release_ports = 0;
     core_judge = 0;
+    status_dropped = 0;
     core_reset_edges = 0;
     core_release_edges = -1;
     tready_back = 0;
