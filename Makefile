@@ -162,7 +162,8 @@ SIGNOFF_OUT ?= build/signoff_full
 # SIGNOFF_ARGS=--record renews runs/signoff.csv (outside CI)
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS ?= check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
-  check-fourstate check-fourstate-netlist check-fourstate-selftest check-slvt check-slvt-selftest
+  check-fourstate check-fourstate-netlist check-fourstate-selftest check-slvt check-slvt-selftest \
+  check-sync-skew check-sync-skew-selftest
 FINAL_CHECK_VARS := FLOW_VT="$(VT) $(ECO_VT)" CHECK_STAGE=6_final SCAN_STAGE=6_final SCAN_REPORT=$(BUILD)/reports/4_scan_chains.rpt SLVT_STAGE=6_final FOURSTATE_NETLIST=$(BUILD)/6_final.v
 signoff-base: $(STAMPS)/gds
 	@status=0; \
@@ -197,7 +198,7 @@ ECO_PATCH_ARGS ?= --no-proof --past-limit --rounds 4 --depth-slack 2
 # wrote before its detailed route (6_2_revision_placed.odb), after a route that was stopped.
 revision_build = build/$(1)/build/ptm
 REVISION_CHECKS ?= check-floorplan check-scan-shift check-fourstate check-fourstate-netlist check-slvt \
-  check-macros check-macros-selftest
+  check-sync-skew check-macros check-macros-selftest
 
 .PHONY: signoff-base revisions $(addprefix revision-,$(REVISIONS)) $(addprefix signoff-,$(REVISIONS)) $(addprefix views-,$(REVISIONS)) \
   revision-gds revision-views
@@ -344,8 +345,8 @@ clean:
 
 FORCE:
 
-# project checks beside sign-off: four-state reset, scan shift and SLVT share, each with a
-# selftest that must see it fail
+# project checks beside sign-off: four-state reset, scan shift, SLVT share and synchronizer
+# skew, each with a selftest that must see it fail
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_NETLIST ?= $(NETLIST)
 SCAN_DIR := build/scan
@@ -353,9 +354,10 @@ SCAN_STAGE ?= 3_place
 SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
 SLVT_DIR := build/slvt
 SLVT_STAGE ?= 3_place
+SKEW_DIR := build/sync_skew
 
 .PHONY: check-fourstate check-fourstate-netlist check-fourstate-selftest check-scan-shift \
-  check-scan-shift-selftest check-slvt check-slvt-selftest
+  check-scan-shift-selftest check-slvt check-slvt-selftest check-sync-skew check-sync-skew-selftest
 
 check-fourstate:
 	@scripts/fourstate.sh $(FOURSTATE_DIR)/rtl rtl $(RTL_FILES)
@@ -423,3 +425,22 @@ check-slvt-selftest:
 	@cat $(SLVT_DIR)/selftest.log
 	@python3 scripts/slvt_share.py tests/cases/slvt_32pct.v
 	@echo "selftest: the check failed 40% SLVT and passed 32%, as it should"
+
+check-sync-skew:
+	@scripts/sync_skew.sh $(SKEW_DIR)/rtl $(RTL_FILES)
+
+# the first set after a core reset is marked fresh by config_want_sync alone
+check-sync-skew-selftest:
+	@mkdir -p $(SKEW_DIR)/selftest/rtl
+	@sed -e 's/config_fresh <= need_fresh | config_want_sync;/config_fresh <= config_want_sync;/' \
+	  rtl/ptm_ahb_regs.sv > $(SKEW_DIR)/selftest/rtl/ptm_ahb_regs.sv
+	@! cmp -s rtl/ptm_ahb_regs.sv $(SKEW_DIR)/selftest/rtl/ptm_ahb_regs.sv || { echo "selftest: the marking was not changed"; exit 1; }
+	@if scripts/sync_skew.sh $(SKEW_DIR)/selftest \
+	  $(subst rtl/ptm_ahb_regs.sv,$(SKEW_DIR)/selftest/rtl/ptm_ahb_regs.sv,$(RTL_FILES)) > $(SKEW_DIR)/selftest.log; then \
+	  echo "selftest: the check passed a register side that marks the first set from config_want_sync"; exit 1; fi
+	@grep -q "^BENCH FAIL.* high [0-9]* cycles after the core reset's release, limit 24" $(SKEW_DIR)/selftest/want.log || \
+	  { tail -n 20 $(SKEW_DIR)/selftest.log; echo "selftest: no late ready reported with config_want_sync delayed"; exit 1; }
+	@grep -q "^sync skew: PASS alive" $(SKEW_DIR)/selftest.log || \
+	  { tail -n 20 $(SKEW_DIR)/selftest.log; echo "selftest: the run with config_alive_sync delayed failed"; exit 1; }
+	@grep "^sync skew:" $(SKEW_DIR)/selftest.log
+	@echo "selftest: the check failed the late ready with config_want_sync delayed, as it should"

@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off measures most of the ptm block's targets. The scripts described here measure what it does not: the state of the control outputs after reset in four-state simulation, the shift path of every scan chain, and the share of SLVT cells. The starting utilization is held by the floorplan check, which is described in the floorplan document.
+Sign-off measures most of the ptm block's targets. The scripts described here measure what it does not: the state of the control outputs after reset in four-state simulation, the shift path of every scan chain, the share of SLVT cells, and the core's start-up when the two configuration levels reach the register side an ``hclk`` edge apart. The starting utilization is held by the floorplan check, which is described in the floorplan document.
 
 Each check has a selftest that gives it a damaged input and passes only if the check fails on it for the right reason. A check that cannot run fails. A missing tool, file or chain report, a compilation error, a line of a log or report that it cannot parse, a run that stops early and a time-out all end in a failure, never in a pass.
 
@@ -28,8 +28,13 @@ Each check has a selftest that gives it a damaged input and passes only if the c
      - at most 32%
      - ``make check-slvt``
      - ``make check-slvt-selftest``
+   * - synchronizer skew
+     - test ``reset_core`` of the testbench with the rise of ``config_want_sync`` or of ``config_alive_sync`` one ``hclk`` edge late, in Verilator
+     - ``s_axis_tready`` and every ``rdN_req_ready`` high at most 24 ``clk`` cycles after ``rst_n`` rises, and every other check of the run passed, in both orders
+     - ``make check-sync-skew``
+     - ``make check-sync-skew-selftest``
 
-None of these targets runs a stage of the flow. They read what the flow has left in ``build/ptm`` and write under ``build/fourstate``, ``build/scan`` and ``build/slvt``.
+None of these targets runs a stage of the flow. They read what the flow has left in ``build/ptm``, or the RTL alone, and write under ``build/fourstate``, ``build/scan``, ``build/slvt`` and ``build/sync_skew``.
 
 Four-state reset
 ----------------
@@ -79,6 +84,17 @@ The check writes the netlist of ``build/ptm/3_place.odb`` (or of the stage named
 
 The selftest counts ``tests/cases/slvt_40pct.v``, 4 SLVT cells of 10 beside six tap, filler and decap cells and an SRAM, which must fail, and ``tests/cases/slvt_32pct.v``, 8 of 25, which must pass.
 
+Synchronizer skew
+-----------------
+
+``config_alive`` and ``config_want`` rise at the same ``clk`` edge after a core reset and cross to the register side through two separate synchronizers, which in silicon can resolve one ``hclk`` edge apart. Zero-delay simulation always resolves them together, so the sign-off testbench cannot show the case. ``tests/sync_skew_tb.sv`` instantiates the testbench and, with ``+skew=want`` or ``+skew=alive``, forces the output of one synchronizer to its second stage ANDed with the value that stage had one ``hclk`` edge earlier. Its rise is then one edge late and its fall is unchanged. The force is applied again as a constant 10 ps after every ``hclk`` edge, because Verilator does not follow a continuous force of an expression when its operands change. Every reader of the level is a register on ``hclk``, so the 10 ps are never sampled. At every falling edge of ``hclk`` the wrapper compares the level that the register side sees with the delayed one, and a run fails if they differ once or if no rise was delayed.
+
+``scripts/sync_skew.sh`` builds the wrapper, the testbench and the RTL in Verilator with the kit's SRAM model, whose write is corrected to store the word as written, and a latch model of the clock gate cell. It runs test ``reset_core`` once with each synchronizer delayed. That test resets the core in mid-traffic, inside configuration handshakes and around a configuration written during the reset, and fails if ``s_axis_tready`` or any ``rdN_req_ready`` rises more than 24 ``clk`` cycles after ``rst_n``. Each run passes only on the testbench's ``BENCH PASS`` line with no failure line.
+
+The wrapper reaches inside the design, which the sign-off testbench must not do, and the synchronizers' names exist only in the RTL. The check therefore runs beside sign-off, on the RTL and never on a netlist.
+
+The selftest changes a copy of ``rtl/ptm_ahb_regs.sv`` so that a set is marked fresh only by ``config_want_sync``. With that level late, the first set after a reset is applied without ending the core's start-up, and the readies wait for a second handshake. The selftest passes only if the run with ``config_want_sync`` delayed fails on the 24-cycle limit and the run with ``config_alive_sync`` delayed passes.
+
 Results
 -------
 
@@ -109,3 +125,9 @@ Results
    * - SLVT selftest
      - 40% and 32% cases
      - fails at 40.00% and passes at 32.00%, as required
+   * - synchronizer skew
+     - RTL
+     - pass with either synchronizer delayed
+   * - synchronizer skew selftest
+     - RTL with sets marked fresh by ``config_want_sync`` alone
+     - fails as required, the readies late with ``config_want_sync`` delayed and in time with ``config_alive_sync`` delayed

@@ -62,7 +62,7 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 | `python3 model/ptm_model.py --check` | reference model self-checks and the sweep's grant figures |
 | `make synth floorplan place` | synthesis, floorplan and placement of the base |
 | `make model` | Murphi models (outside CI) |
-| `make check-floorplan check-fourstate check-scan-shift check-slvt` | the project's own checks, each with a `-selftest` target that must see it fail (see `doc/checks.rst`) |
+| `make check-floorplan check-fourstate check-scan-shift check-slvt check-sync-skew` | the project's own checks, each with a `-selftest` target that must see it fail (see `doc/checks.rst`) |
 | `make cts` | clock tree and repair on the placed base |
 | `make grt route final gds` | global route, detailed route and fill, the final stage (its ECO repair round on by default, `ECO=0` leaves it out) and GDS |
 | `make images power-sources` | the routed picture for the run records, and the sign-off's supply feed points (both generated and committed) |
