@@ -543,9 +543,14 @@ The RTL is frozen as of commit 127ca48: the files under ``rtl/`` and the paramet
 
 From freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the commit that makes it names that reason. The ECO revisions are built from this RTL and netlist.
 
-One RTL change was made after freeze, for the reason that run C001 gives:
+Two RTL changes were made after freeze. The first, for the reason that run C001 gives:
 
 - The clock-gate enable of each alignment entry in ``gen_port[N].u_align`` was ``push`` (a row arrives and is not taken straight into the response register) and the write pointer, and ``push`` depends combinationally on ``rdN_rsp_ready`` through the output-free test. The port budget of 455 ps left too little for the gate's setup, so the clock tree stage delayed those gates' clocks by two to four tree buffers, and the registers behind them, clocked up to 77 ps after the mean arrival at SS, needed 6,919 hold cells on their scan inputs, 37.5% of all hold cells in the final netlist of run R007. The enable is now the registered row valid and the write pointer: the entry at the write pointer takes every arriving row, and the pointer still moves only on a push. Without a push the queue's store is empty, so the entry written is a free one and the queue's contents, outputs and latencies are those of the frozen RTL. The port protocol and the queue depth are unchanged.
+
+The second (commit e8e64be) mends two faults of the register side that the ``reset_core`` run and ``check-sync-skew`` now show:
+
+- ``shadow_valid`` was cleared only by ``hresetn``, and the core sends no snapshot while it is in reset, so ``STATUS`` and the counters kept the state from before a core reset, and ``CONFIG_VALID`` read 1 after the release before the core held its configuration. The register side now drops its snapshot while ``config_alive_sync`` is low.
+- The first set after a core reset was sent from ``config_alive_sync`` but marked fresh from ``config_want_sync``, two levels that rise at the same ``clk`` edge and cross through separate synchronizers. With a written set pending and the want level seen one ``hclk`` edge late, the set went out unmarked and a second handshake raised the readies 32 ``clk`` cycles after ``rst_n`` rose, against 24. The register side now notes each core reset that it sees and marks the first set after it fresh, so the decision rests on ``config_alive_sync`` alone. The other places where two synchronized levels meet were read for the same hazard. At a fresh capture ``config_ack`` rises as ``config_want`` falls, but the register side sends again only once ``config_ack`` has fallen, a full crossing later, and a set that a late ``config_want_sync`` marks fresh then is applied like any other. When the core goes into reset, ``status_req`` falls as ``config_alive`` does, and the drop of the snapshot wins over a capture that still arrives.
 
 Base netlist freeze
 ~~~~~~~~~~~~~~~~~~~
