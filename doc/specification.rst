@@ -555,7 +555,7 @@ The second (commit e8e64be) mends two faults of the register side that the ``res
 Base netlist freeze
 ~~~~~~~~~~~~~~~~~~~
 
-The base's netlist and database are frozen as of commit e172c2e, whose RTL and flow scripts ``make`` rebuilt from a clean checkout at 8 threads in run R010, and which sign-off passed in run V007. The final netlist has 82,080 cells, fill and taps aside, with 12,698.6 um2 of cell area, 7,730 hold cells and 169 SLVT cells, and the synthesized netlist 69,037 cells. Both ECO revisions start from that build's final database (``build/ptm/6_final.odb``, copied to ``start.odb`` of each revision). From here on the base's RTL, constraints and flow stage scripts stay as they are, and the revisions change only their own files (``eco/``, ``flow/revision.tcl``, ``flow/revision_chains.tcl``, ``flow/revision_route.tcl``, ``scripts/eco_patch.py`` and their sign-off configurations).
+The base's netlist and database are frozen as of commit e8e64be, whose RTL and flow scripts ``make`` built in an empty build folder at 8 threads in run R011, and which sign-off passed in run V008. The final netlist has 82,790 standard cells, fill and taps aside, with 12,757 um2 of cell area, 8,359 hold cells and 18 SLVT cells, and the synthesized netlist 69,353 cells. Both ECO revisions start from that build's final database (``build/ptm/6_final.odb``, copied to ``start.odb`` of each revision). From here on the base's RTL, constraints and flow stage scripts stay as they are, and the revisions change only their own files (``eco/``, ``flow/revision.tcl``, ``flow/revision_route.tcl``, ``flow/revision_chains.tcl``, ``scripts/eco_patch.py`` and their sign-off configurations). It replaces the freeze at commit e172c2e (runs R010 and V007), since the register side was mended after that freeze.
 
 The freeze leaves out the synthesis hooks measured in run E002, which would have kept the grant decision and the request column as nets and kept apart the registers that the revisions need. Without them both change lists are over the 500-cell limit (run E003); the lists that pass sign-off's equivalence check add 4,340 cells (ECO B) and 6,886 (ECO A) (run T004).
 

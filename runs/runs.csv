@@ -42,3 +42,5 @@ T004,2026-12-25,2eb007f,detailed route,7.8,0.0,,0,,,,"change lists checked by si
 T005,2026-12-25,36ca3e5,detailed route,7.8,0.0,,0,403,,,"ECO B route of the changed nets only: kept nets without guides reached 3,911 violations in two passes and stopped on kept flip-flop pins (DRT-1231); kept nets held as special nets reached 354 in ten passes without a stop, then the router crashed writing access points back on the base's stored ones; with those removed the first round ended at 403 after seven passes and a second round of 416 nets found the held nets' wires removed by the write-back and stopped (DRT-0218); ECO A repairs to -450.1 ps at SS before its route"
 T006,2026-12-25,39db5ba,detailed route,,,,,,,,"held route tried on the stock ASAP7 gcd of OpenROAD-flow-scripts (431 nets), not on the block, and the revision stage not rerun: the old hold lost all 423 held wires and its second round stopped (DRT-0218); with wires detached during the route all kept wires survive, but a second detailed_route in one session stops (DRT-0218, the router reads the design once per session); each route now runs in a session of its own and only the routed nets' wires are copied back: two trials, 413 to 427 nets held, every held wire unchanged, every changed net routed, check_drc found no marker beyond the 5 of the unchanged base, write_db and read_db kept all 431 wires"
 M003,2026-12-25,6fe940e,model,,,,,,,,"ECO A input sweep (source holds 0 to 4 beats at the frame offer, passes restart on a new tile row): free 4 of 8, 98.91%; base 8 of 8; spare and displaced guard designs 5 of 8 on both sweeps, patch unchanged"
+R011,2026-12-26,e8e64be,6_final,12.5,0,2.8,0,0,12757,82790,"base rebuilt with the register side's mend in an empty build folder: synthesis 69,353 cells; 704,540 um, 0 violations; final 1,399 cells changed, 9 Vt swaps, 8,359 hold cells; 4 h 15 min at 8 threads"
+V008,2026-12-26,e8e64be,signoff,12.5,0,2.8,,0,12757,82790,"sign-off of R011: SIGNOFF PASS ptm-base, 28 passed; slew SS 0 pins (worst 300.8 ps); own checks pass, synchronizer skew included"
