@@ -4,7 +4,7 @@ Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vi
 
 ![Routed ptm block after the final stage, run R011](runs/images/ptm_final.png)
 
-The base is signed off: run R011 built it with `make gds THREADS=8` in an empty build folder from commit e8e64be, whose register side drops its status snapshot while the core is in reset and decides the first configuration set after a core reset from one synchronized level, and `make signoff-base THREADS=8` on that database gave SIGNOFF PASS for `ptm-base` with 28 checks passed, with the project's own checks passing too (run V008). The base's netlist is frozen at that commit (see Base netlist freeze in the specification). The base's hand-off views of the earlier build (run W001) are not yet rebuilt from R011 unless a W002 record says so. The two ECO revisions are not signed off, and none has yet been built on R011: their change lists and layout trials (runs T004 to T006) were made on the earlier base of run R010. Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner, with every pin of the data path, are in `runs/V008-paths.txt`.
+The base is signed off: run R011 built it with `make gds THREADS=8` in an empty build folder from commit e8e64be, whose register side drops its status snapshot while the core is in reset and decides the first configuration set after a core reset from one synchronized level, and `make signoff-base THREADS=8` on that database gave SIGNOFF PASS for `ptm-base` with 28 checks passed, with the project's own checks passing too (run V008). The base's netlist is frozen at that commit (see Base netlist freeze in the specification). The base's hand-off views are built from R011's database (run W002). The two ECO revisions are not signed off, and none has yet been built on R011: their change lists and layout trials (runs T004 to T006) were made on the earlier base of run R010. Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner, with every pin of the data path, are in `runs/V008-paths.txt`.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 | `make grt route final gds` | global route, detailed route and fill, the final stage (its ECO repair round on by default, `ECO=0` leaves it out) and GDS |
 | `make images power-sources` | the routed picture for the run records, and the sign-off's supply feed points (both generated and committed) |
 | `python3 scripts/path_excerpts.py build/signoff_full` | worst setup and hold path of each mode and corner of a sign-off run |
-| `make port-timing RUN=R010` | the port timing table of the integration notes from the views' Liberty models (`scripts/liberty_ports.py`, generated and committed as `doc/port_timing_base.rst`) |
+| `make port-timing RUN=W002` | the port timing table of the integration notes from the views' Liberty models (`scripts/liberty_ports.py`, generated and committed as `doc/port_timing_base.rst`) |
 | `BUILD_DIR=build/ptm FLOW_VT="LVT RVT SLVT" openroad -exit scripts/path_family.tcl` | worst SS slack of the read-port request paths into the generators' limits and request registers on a final database |
 | `make signoff` | the base from a clean checkout to GDS, then sign-off and the project's own checks, then each ECO revision built and signed off the same way (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make revision-eco_a`, `make revision-eco_b` | a revision from the base's final database: the patched copy in `build/REVISION`, its synthesis, the netlist change list (`scripts/eco_patch.py`), the layout stage (`flow/revision.tcl`) and GDS |
