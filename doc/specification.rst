@@ -3,7 +3,7 @@ Specification of the ptm block
 
 Spinebill-PTM (block ``ptm``) is the image-pyramid tile memory of an automotive vision SoC. It takes a luma stripe up to 960 pixels wide from the image signal processor, builds octaves 1 to 3 with a 2x2 box filter, keeps a rolling band of sixteen rows of every octave in sixteen SRAM banks, and serves 8x8 windows to four feature engines, each window with its parent window at the next octave. The block is implemented flat in ASAP7 as one level with top module ``ptm``, at 1.1 GHz, and two functional ECOs are built as separate revisions from the frozen base. The SoC carries two instances, one for each camera cluster.
 
-The behaviour at the ports and registers is specified in the interface document (``doc/interface.rst``), which a testbench can be written from alone. The units and the signals between them are fixed in the microarchitecture document (``doc/microarchitecture.rst``). Where the text below touches their subjects, those documents govern.
+The behaviour at the ports and registers is specified in the interface document (Interface of the ptm block), which a testbench can be written from alone. The units and the signals between them are fixed in the microarchitecture document (Microarchitecture). Where the text below touches their subjects, those documents govern.
 
 Function
 --------
