@@ -29,7 +29,7 @@ Timing is the sign-off's, on the routed block with its own extraction, 5% derate
 | starting utilization | 46% | 45.99% (die 246.888 x 205.740 um) | V008 |
 | static IR drop | at most 3% per rail | VDD 1.66%, VSS 2.19% (at the southwest line memory), at 164.5 mW on the workload | V008 |
 | routing and DRC | no marker | routing, DRC and LVS pass | V008 |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes; the route now runs in a session of its own that keeps the held nets' wires, tried on a small stock design only (T006) and not yet on the block; ECO A repairs to -450.1 ps at SS before its route; ECO A gives 4 grants in the worst 8 cycles in the model once its sweep moves the input against the ports' passes (a port that loses to a forced write at a pass start loses again), and 5 in the testbench's workload run | T004, T005, T006, M003 |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: on the R010 base the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A), and ECO B's list on the R011 base adds 4,382 (T007, not yet checked by sign-off); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes; the route now runs in a session of its own that keeps the held nets' wires, tried on a small stock design only (T006) and not yet on the block; ECO A repairs to -450.1 ps at SS before its route; ECO A gives 4 grants in the worst 8 cycles in the model once its sweep moves the input against the ports' passes (a port that loses to a forced write at a pass start loses again), and 5 in the testbench's workload run | T004 to T007, M003 |
 
 ## Documents
 
