@@ -45,4 +45,4 @@ M003,2026-12-25,6fe940e,model,,,,,,,,"ECO A input sweep (source holds 0 to 4 bea
 R011,2026-12-26,e8e64be,6_final,12.5,0,2.8,0,0,12757,82790,"base rebuilt with the register side's mend in an empty build folder: synthesis 69,353 cells; 704,540 um, 0 violations; final 1,399 cells changed, 9 Vt swaps, 8,359 hold cells; 4 h 15 min at 8 threads"
 V008,2026-12-26,e8e64be,signoff,12.5,0,2.8,,0,12757,82790,"sign-off of R011: SIGNOFF PASS ptm-base, 28 passed; slew SS 0 pins (worst 300.8 ps); own checks pass, synchronizer skew included"
 W002,2026-12-26,e8e64be,views,12.5,0,2.8,,,,,"make views on the R011 base: LEF, Liberty at SS, TT and FF each in a session of its own, netlist, GDS, SPEF, SDCs; func worst slacks equal V008 at every corner; port timing table generated"
-T007,2026-12-26,9096da9,revision stage,,,,,,,,"ECO B started on the R011 base: change list 4,382 added cells, simulation agrees on build and fresh vectors; placement retry with wider windows placed the one register that the first pass could not (DPL-0036); stopped by the session end before its repair"
+T007,2026-12-26,9096da9,revision stage,-16.8,-45.3,,0,,,,"ECO B started on the R011 base: change list 4,382 added cells, simulation agrees on build and fresh vectors; placement retry placed the one register that the first pass could not (DPL-0036); repair to -16.8 ps at SS, global route without overflow; stopped by the session end in the first round of its held route"

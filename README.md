@@ -4,7 +4,7 @@ Spinebill-PTM (block `ptm`) is the image-pyramid tile memory of an automotive vi
 
 ![Routed ptm block after the final stage, run R011](runs/images/ptm_final.png)
 
-The base is signed off: run R011 built it with `make gds THREADS=8` in an empty build folder from commit e8e64be, whose register side drops its status snapshot while the core is in reset and decides the first configuration set after a core reset from one synchronized level, and `make signoff-base THREADS=8` on that database gave SIGNOFF PASS for `ptm-base` with 28 checks passed, with the project's own checks passing too (run V008). The base's netlist is frozen at that commit (see Base netlist freeze in the specification). The base's hand-off views are built from R011's database (run W002). The two ECO revisions are not signed off, and neither has been built on R011: their change lists and layout trials up to run T006 were made on the earlier base of run R010, and ECO B's stage on R011 was stopped after its placement (run T007). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner, with every pin of the data path, are in `runs/V008-paths.txt`.
+The base is signed off: run R011 built it with `make gds THREADS=8` in an empty build folder from commit e8e64be, whose register side drops its status snapshot while the core is in reset and decides the first configuration set after a core reset from one synchronized level, and `make signoff-base THREADS=8` on that database gave SIGNOFF PASS for `ptm-base` with 28 checks passed, with the project's own checks passing too (run V008). The base's netlist is frozen at that commit (see Base netlist freeze in the specification). The base's hand-off views are built from R011's database (run W002). The two ECO revisions are not signed off, and neither has been built on R011: their change lists and layout trials up to run T006 were made on the earlier base of run R010, and ECO B's stage on R011 was stopped in its detailed route (run T007). Figures below come from the runs named in `runs/runs.csv`, on the commit each record gives; the worst setup and hold path of each mode and corner, with every pin of the data path, are in `runs/V008-paths.txt`.
 
 ## Targets and results
 
@@ -85,7 +85,7 @@ Signed off: the base. Run V008 gave SIGNOFF PASS for `ptm-base` (28 checks passe
 
 Known weaknesses: two mutants survive, and neither can be caught at the ports (see Testbench in the specification): `u_decimator.c_has_octave3` stuck low changes no output or register, and bank 7's read flag reset to 1 is seen on `rdN_rsp_data` only while `rdN_rsp_valid` is low. The `drc` check ran the deck on 105 of the die's 525 windows. The netlist change lists of both revisions are over the limit of 500 added cells (runs E001 to T004, below). The change-list generator chooses its changes by simulation, and lists that agreed on every build and fresh vector failed sign-off's equivalence check at 59 (ECO B) and 68 (ECO A) registers (run T004): sign-off's check, not the generator, is the proof.
 
-ECO revisions: neither is signed off. Every revision run so far (E001 to T006) was made on the base of run R010. `make revision-eco_a` and `make revision-eco_b` now start from the final database of run R011 and make their change lists again from its netlist. ECO B's change list on R011 adds 4,382 cells and agrees with its new netlist in simulation, and its layout stage placed them and was stopped before its repair (run T007); ECO A has not been run on R011. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table that lists each revision's new flip-flops as the clock tree's only new sinks, and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells. `scripts/eco_patch.py` chooses its changes by simulation; its lists of run T003 agreed with the new netlists on every build and fresh vector, but sign-off's equivalence check, run on the patched netlists before layout, found 59 registers of ECO B and 68 of ECO A whose next state differs (run T004). Each register that the check named is now copied strictly from the new netlist (`eco/eco_b.cones`, `eco/eco_a.cones`), and after two passes each both lists pass the check: 4,340 added cells for ECO B and 6,886 for ECO A, the figures of the instance goals' rows in `signoff/pending`. The check has not yet been run on a final netlist of either revision, which adds the repair's cells.
+ECO revisions: neither is signed off. Every revision run so far (E001 to T006) was made on the base of run R010. `make revision-eco_a` and `make revision-eco_b` now start from the final database of run R011 and make their change lists again from its netlist. ECO B's change list on R011 adds 4,382 cells and agrees with its new netlist in simulation, and its layout stage placed them, repaired to -16.8 ps at SS on its placement estimate, routed globally without overflow and was stopped in the first round of its held detailed route (run T007); ECO A has not been run on R011. The build (`make revision-eco_a`, `make revision-eco_b`), their sign-off configurations (`signoff/revision_eco_a.toml`, `signoff/revision_eco_b.toml` with a `[frozen]` table that lists each revision's new flip-flops as the clock tree's only new sinks, and the 500-cell goal) and the revisions' own checks (`check-macros` beside the scan, four-state and SLVT checks) are in place. The base's netlist was frozen without the synthesis hooks that run E002 measured, so the change lists stay over the limit of 500 cells. `scripts/eco_patch.py` chooses its changes by simulation; its lists of run T003 agreed with the new netlists on every build and fresh vector, but sign-off's equivalence check, run on the patched netlists before layout, found 59 registers of ECO B and 68 of ECO A whose next state differs (run T004). Each register that the check named is now copied strictly from the new netlist (`eco/eco_b.cones`, `eco/eco_a.cones`), and after two passes each both lists pass the check: 4,340 added cells for ECO B and 6,886 for ECO A, the figures of the instance goals' rows in `signoff/pending`. The check has not yet been run on a final netlist of either revision, which adds the repair's cells.
 
 ECO B's layout stage with that list (run T004) places its 4,340 cells, repairs from WNS -1,883.5 ps after the edit to +7.8 ps at SS with every register at its start cell and place and the clock tree untouched, and globally routes without overflow, rerouting 32 clock leaves, each of which gained a new register. T004's detailed route did not converge (5,084 violations after eight passes) because every net had guides and the router routed the whole block again over the kept wires (run T005). The stage now removes the kept nets' guides and holds the kept nets as special nets while the router runs, so that only the changed nets are routed: on ECO B's database before its route, the router's passes went from 11,449 violations to 354 in ten passes without touching a kept net (run T005). Left as ordinary routed nets without guides, kept nets were ripped up beside violations and stopped the router on their flip-flop pins (DRT-1231). In a session read from the `.odb`, the held route then crashed while the router wrote its access points back into the database (commit d5ff012), on the access points that the base's route had stored; with them removed the write-back completes, but it also removes the wires of every net, the held ones included, so the second round found only its own nets' wires and stopped (DRT-0218, run T005). Each detailed route of the stage now runs in an openroad session of its own, on a copy of the stage's database: there every held net's wire is detached from its net while the router runs and attached again after, and only the routed nets' wires are copied back into the stage's database. A second route in the same session stopped on DRT-0218, since the router reads the design only at its first route in a session. On a small stock design (the ASAP7 `gcd` of OpenROAD-flow-scripts) both rounds left every held wire exactly as it was and routed every changed net (run T006); the stage itself has not been run on the block since. ECO A's stage (run T005) places its 6,886 cells, repairs only to WNS -450.1 ps at SS, and stopped when the placer found no room for one repair buffer (DPL-0036); the placement now retries with wider windows, not yet run. Not yet run to the end: either revision's detailed route, GDS, views and sign-off. `make signoff` passes the base; for the revisions it runs the layout stages, which have not yet completed (in run T005 ECO B stopped in its second round of detailed routing and ECO A in its placement).
 
