@@ -163,7 +163,7 @@ SIGNOFF_OUT ?= build/signoff_full
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS ?= check-floorplan check-floorplan-selftest check-scan-shift check-scan-shift-selftest \
   check-fourstate check-fourstate-netlist check-fourstate-selftest check-slvt check-slvt-selftest \
-  check-sync-skew check-sync-skew-selftest
+  check-sync-skew check-sync-skew-selftest check-grant-sweep check-grant-sweep-selftest
 FINAL_CHECK_VARS := FLOW_VT="$(VT) $(ECO_VT)" CHECK_STAGE=6_final SCAN_STAGE=6_final SCAN_REPORT=$(BUILD)/reports/4_scan_chains.rpt SLVT_STAGE=6_final FOURSTATE_NETLIST=$(BUILD)/6_final.v
 signoff-base: $(STAMPS)/gds
 	@status=0; \
@@ -198,7 +198,7 @@ ECO_PATCH_ARGS ?= --no-proof --past-limit --rounds 4 --depth-slack 2
 # wrote before its detailed route (6_2_revision_placed.odb), after a route that was stopped.
 revision_build = build/$(1)/build/ptm
 REVISION_CHECKS ?= check-floorplan check-scan-shift check-fourstate check-fourstate-netlist check-slvt \
-  check-sync-skew check-macros check-macros-selftest
+  check-sync-skew check-grant-sweep check-grant-sweep-selftest check-macros check-macros-selftest
 
 .PHONY: signoff-base revisions $(addprefix revision-,$(REVISIONS)) $(addprefix signoff-,$(REVISIONS)) $(addprefix views-,$(REVISIONS)) \
   revision-gds revision-views
@@ -355,9 +355,18 @@ SCAN_REPORT ?= $(BUILD)/reports/scan_chains.rpt
 SLVT_DIR := build/slvt
 SLVT_STAGE ?= 3_place
 SKEW_DIR := build/sync_skew
+GRANT_DIR := build/grant_sweep
+# The fewest grants of any port in 8 cycles that check-grant-sweep requires: the specification's
+# limit of 7 in the base. A revision that misses the limit sets its own stated figure here.
+GRANT_SWEEP_FLOOR ?= 7
+# check-grant-sweep-selftest changes the arbiter with the sed script GRANT_SWEEP_FAULT so that it
+# misses the floor, and must see the check fail on it: in the base, entry 0 of the write path takes
+# its bank before any read port in every cycle.
+GRANT_SWEEP_FAULT ?= s/^      grant\[p\] = request\[p\];/      grant[p] = request[p] \& ~(wr_valid[0] \& port_banks[p][wr_bank[0]]);/
 
 .PHONY: check-fourstate check-fourstate-netlist check-fourstate-selftest check-scan-shift \
-  check-scan-shift-selftest check-slvt check-slvt-selftest check-sync-skew check-sync-skew-selftest
+  check-scan-shift-selftest check-slvt check-slvt-selftest check-sync-skew check-sync-skew-selftest \
+  check-grant-sweep check-grant-sweep-selftest
 
 check-fourstate:
 	@scripts/fourstate.sh $(FOURSTATE_DIR)/rtl rtl $(RTL_FILES)
@@ -444,3 +453,27 @@ check-sync-skew-selftest:
 	  { tail -n 20 $(SKEW_DIR)/selftest.log; echo "selftest: the run with config_alive_sync delayed failed"; exit 1; }
 	@grep "^sync skew:" $(SKEW_DIR)/selftest.log
 	@echo "selftest: the check failed the late ready with config_want_sync delayed, as it should"
+
+# the sustained four-port sweep with the input moved against the ports' passes (test grant_sweep)
+check-grant-sweep:
+	@GRANT_SWEEP_JOBS=$(THREADS) scripts/grant_sweep.sh $(GRANT_DIR)/rtl $(GRANT_SWEEP_FLOOR) $(RTL_FILES)
+
+check-grant-sweep-selftest:
+	@rm -rf $(GRANT_DIR)/selftest
+	@mkdir -p $(GRANT_DIR)/selftest/rtl
+	@sed -e '$(GRANT_SWEEP_FAULT)' rtl/ptm_arbiter.sv > $(GRANT_DIR)/selftest/rtl/ptm_arbiter.sv
+	@! cmp -s rtl/ptm_arbiter.sv $(GRANT_DIR)/selftest/rtl/ptm_arbiter.sv || { echo "selftest: the arbiter was not changed"; exit 1; }
+	@if GRANT_SWEEP_JOBS=$(THREADS) scripts/grant_sweep.sh $(GRANT_DIR)/selftest $(GRANT_SWEEP_FLOOR) \
+	  $(subst rtl/ptm_arbiter.sv,$(GRANT_DIR)/selftest/rtl/ptm_arbiter.sv,$(RTL_FILES)) > $(GRANT_DIR)/selftest.log; then \
+	  tail -n 5 $(GRANT_DIR)/selftest.log; echo "selftest: the check passed the arbiter with the fault"; exit 1; fi
+	@grep -q "^grant sweep: FAIL held [0-9] stagger [0-9], [0-9] grants in 8 cycles, fewer than $(GRANT_SWEEP_FLOOR)$$" $(GRANT_DIR)/selftest.log || \
+	  { tail -n 20 $(GRANT_DIR)/selftest.log; echo "selftest: the check failed, but not on the grant figure"; exit 1; }
+	@grep "fewer than\|^grant sweep: fewest" $(GRANT_DIR)/selftest.log | head -n 6
+	@echo "selftest: the check failed the arbiter with the fault on its grant figure, as it should"
+
+# a revision's grant sweep on its patched RTL alone, in a copy of its own (build/REVISION_rtl), with
+# the floor that the revision sets; GRANT_SWEEP_SELFTEST=1 runs the selftest too
+.PHONY: $(addprefix grant-sweep-,$(REVISIONS))
+$(addprefix grant-sweep-,$(REVISIONS)): grant-sweep-%:
+	@eco/apply.sh $* build/$*_rtl > /dev/null
+	@$(MAKE) --no-print-directory -C build/$*_rtl check-grant-sweep $(if $(GRANT_SWEEP_SELFTEST),check-grant-sweep-selftest) THREADS=$(THREADS)

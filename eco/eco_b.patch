@@ -202,7 +202,7 @@
      endfunction
 --- a/tb/ptm_tb.sv
 +++ b/tb/ptm_tb.sv
-@@ -1029,13 +1029,13 @@
+@@ -1067,13 +1067,13 @@
    function automatic bit row_needs_bank(ptm_frame frame, ptm_request request, int i);
      int x;
      int y;
@@ -218,7 +218,7 @@
      y = 4 * request.row - 4 + i;
      return x >= 0 && x + 7 < frame.octave_width(request.octave + 1) && y >= 0
          && y < frame.octave_height(request.octave + 1);
-@@ -1841,10 +1841,25 @@
+@@ -1953,10 +1953,25 @@
        if (line < 192) begin
          waiting.push_back(queue_request(3, 0, 9, line / 8 + 1));
          waiting.push_back(queue_request(3, 1, -1, line / 16 + 1));
@@ -245,7 +245,7 @@
        end
      end
  
-@@ -1859,6 +1874,7 @@
+@@ -1971,6 +1986,7 @@
            fail($sformatf("port %0d: %0d idle cycles between back-to-back windows", p,
                           burst[k].first_cycle - burst[k-1].last_cycle - 1));
      end
@@ -253,7 +253,7 @@
  
      cycles(EVENT_DELAY);
      check_counters();
-@@ -1878,6 +1894,82 @@
+@@ -1990,6 +2006,82 @@
      halo_sweeps(60);
    endtask
  
@@ -336,7 +336,7 @@
    // reset_core: rst_n alone in mid-traffic
  
    task automatic test_reset_core();
-@@ -2977,10 +3069,18 @@
+@@ -3089,10 +3181,18 @@
      if (longest_throttle > 200)
        fail($sformatf("stream input held for %0d cycles by reads of the old tile row", longest_throttle));
  

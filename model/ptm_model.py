@@ -28,7 +28,8 @@ fault = None
 mapping = "rotated"
 
 # readings of the ECO A guard
-ECO_A_VARIANTS = ("first", "free", "protect", "history", "spare", "displaced")
+# spare is the revision's; cheap and early weigh the ports that a forced write would hold back
+ECO_A_VARIANTS = ("first", "free", "protect", "history", "spare", "displaced", "cheap", "early")
 LOSS_WINDOW = 7
 
 
@@ -438,6 +439,8 @@ class Sweep:
     def guard_choice(self, offered, requests):
         if self.eco_a == "first":
             return offered[0]
+        if self.eco_a in ("cheap", "early"):
+            return self.cheapest(offered, requests)[1]
         asked = 0
         for mask in requests:
             asked |= mask
@@ -451,6 +454,31 @@ class Sweep:
                 if not any(requests[p] >> bank & 1 and self.recent_losses[p] for p in range(PORTS)):
                     return entry
         return offered[0]
+
+    @staticmethod
+    def next_row_banks(mask):
+        # the banks of a port's next row of the same window: each lane's bank moves by one pair
+        low = mask & 0xFF
+        high = mask >> 8 & 0xFF
+        low = (low << 1 | low >> 7) & 0xFF
+        high = (high << 1 | high >> 7) & 0xFF
+        return low | high << 8
+
+    def cheapest(self, offered, requests):
+        # cost of each offered word: one for each port that it holds back, ten more for each of those
+        # that lost lately, and three for each other port that such a port would meet in the next
+        # cycle, when it retries its row while the others move on by one row
+        best = None
+        for entry in offered:
+            bank = bank_of(entry[0], entry[1] % 16, entry[2])
+            held = [p for p in range(PORTS) if requests[p] >> bank & 1]
+            cost = 0
+            for p in held:
+                cost += 1 + (10 if self.recent_losses[p] else 0)
+                cost += sum(3 for q in range(PORTS) if q not in held and requests[q] and requests[p] & self.next_row_banks(requests[q]))
+            if best is None or cost < best[0]:
+                best = (cost, entry)
+        return best
 
     def offered_entries(self):
         queue = self.queue
@@ -564,6 +592,10 @@ class Sweep:
             write_entry = None
             offered = [entry for entry in offers if entry is not None]
             priority = self.guard and self.write_lost >= 2 and offered
+            if self.guard and self.eco_a == "early" and offered and self.write_lost == 1:
+                # after a single loss the write also takes a word that holds back only one port, which
+                # has not lost lately and would meet no other port
+                priority = self.cheapest(offered, requests)[0] == 1
             if priority:
                 write_entry = self.guard_choice(offered, requests)
                 write_bank = bank_of(write_entry[0], write_entry[1] % 16, write_entry[2])
@@ -703,6 +735,9 @@ class Sweep:
 
 
 PHASES = [(0, 0, 0, 0), (0, 1, 2, 3), (0, 2, 4, 6), (0, 3, 5, 6), (3, 0, 2, 1), (0, 4, 1, 5), (5, 2, 7, 0), (1, 1, 6, 6)]
+# the input sweep also starts port N at N times S cycles after port 0, for S from 1 to 7 (S = 0 is
+# the first of PHASES)
+STAGGERS = [(0, s, 2 * s, 3 * s) for s in range(1, 8)]
 RULES = ("loser_rotate", "loser_fixed", "least_recent")
 
 
@@ -984,6 +1019,7 @@ def main():
     parser.add_argument("--height", type=int, default=64)
     parser.add_argument("--frames", type=int, default=2)
     parser.add_argument("--phases", type=int, default=len(PHASES))
+    parser.add_argument("--stagger", type=int, nargs="+", help="start port N at N times S cycles after port 0, instead of the start phases")
     parser.add_argument("--strict-eco", action="store_true")
     parser.add_argument("--verbose", action="store_true")
     parser.add_argument("--trace", action="store_true")
@@ -1018,7 +1054,8 @@ def main():
             return 1 if failures else 2
 
     rule = arguments.rule
-    eco_a = arguments.eco_a or "first"
+    # the revision's guard unless another reading is named
+    eco_a = arguments.eco_a or "spare"
 
     # input timing: the source's held beats at the frame offer and its phase, with every pass
     # restarted on a new tile row once its last row has been written for ROW_AGE cycles
@@ -1031,10 +1068,14 @@ def main():
         sources = tuple((held, phase) for held in held_counts for phase in source_phases)
         restart = True
         lag = ROW_AGE
+        if arguments.phases == len(PHASES):
+            phases = PHASES + STAGGERS
+    if arguments.stagger is not None:
+        phases = [(0, s, 2 * s, 3 * s) for s in arguments.stagger]
 
     print(f"sweep: mapping {mapping}, rule {rule}, write offer {arguments.offer}, {len(phases)} start phases, "
           f"{arguments.frames} frames of {arguments.height} lines at {MAX_WIDTH_WORDS} words"
-          + (f", ECO A reading {eco_a}" if arguments.eco_a else "")
+          + f", ECO A reading {eco_a}"
           + (f", {len(sources)} input timings, passes restarted on a new tile row" if restart else ""))
     for guard, name in ((False, "base"), (True, "eco_a")):
         started = time.time()

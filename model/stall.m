@@ -11,6 +11,11 @@ const
   -- the guard takes an offered word whose bank no lane asks for before entry 0
   GUARD_FREE_WORD: true;
 
+  -- when lanes ask for the banks of both offered words, the guard may take either of them, so
+  -- that every rule for that choice is covered, the revision's choice by recent losses included;
+  -- false takes entry 0
+  GUARD_ANY_WORD: true;
+
   CHECK_WRITER: false;
   CHECK_OLDEST: false;
 
@@ -125,7 +130,7 @@ begin
   write_grant := e;
 end;
 
-procedure arbitrate();
+procedure arbitrate(pick: entry_t);
 var p: port_t;
 begin
   for b: bank_t do
@@ -136,6 +141,8 @@ begin
   if ECO_A & write_losses >= 2 & write[0].valid then
     if GUARD_FREE_WORD & write[1].valid & asked(write[0].bank) & !asked(write[1].bank) then
       grant_write(1);
+    elsif GUARD_ANY_WORD & write[1].valid & asked(write[0].bank) & asked(write[1].bank) then
+      grant_write(pick);
     else
       grant_write(0);
     endif;
@@ -291,11 +298,12 @@ begin
   end;
   write_losses := 0;
   oldest_wait := 0;
-  arbitrate();
+  arbitrate(0);
 end;
 
-ruleset shape0: shape_t; shape1: shape_t; take0: boolean; take1: boolean; push: push_t do
+ruleset shape0: shape_t; shape1: shape_t; take0: boolean; take1: boolean; push: push_t; pick: entry_t do
   rule "clock edge"
+    (pick = 0 | ECO_A & GUARD_ANY_WORD) &
     (!take0 | queued[0] > 0) & (!take1 | queued[1] > 0) &
     (shape0 = NO_SHAPE | needs_window(0, take0)) &
     (shape1 = NO_SHAPE | needs_window(1, take1)) &
@@ -364,7 +372,8 @@ ruleset shape0: shape_t; shape1: shape_t; take0: boolean; take1: boolean; push: 
     step_port(0, shape0, take0, granted[0]);
     step_port(1, shape1, take1, granted[1]);
 
-    arbitrate();
+    -- the guard's word for the next cycle, where lanes ask for both offered banks
+    arbitrate(pick);
   end;
 end;
 

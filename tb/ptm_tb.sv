@@ -8,6 +8,7 @@ module ptm_tb;
   localparam longint SNAPSHOT_AGE = 100;
   localparam int STATUS_DROP = 40;
   localparam int MAX_FAILURES = 40;
+  localparam longint ROW_AGE = 20;
 
   real clk_period;
   real hclk_period;
@@ -779,7 +780,7 @@ module ptm_tb;
 
   // read ports
 
-  typedef enum int {PORT_IDLE, PORT_QUEUE, PORT_SWEEP, PORT_FOLLOW} port_mode_t;
+  typedef enum int {PORT_IDLE, PORT_QUEUE, PORT_SWEEP, PORT_FOLLOW, PORT_PHASE} port_mode_t;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_NEVER, READY_ONCE} ready_mode_t;
 
   port_mode_t port_mode [PORTS];
@@ -796,6 +797,14 @@ module ptm_tb;
   int stall_left [PORTS];
   int sweep_index [PORTS];
   int rows_seen;
+
+  // test grant_sweep: the cycle in which the block counted each row of octave 0 as written, -1
+  // before that, set by the wrapper of tests/grant_sweep_tb.sv; each port's tile row and the
+  // cycle of port 0's first request
+  longint line_written_cycle [4096];
+  int phase_stagger;
+  int phase_row [PORTS];
+  longint phase_from;
 
   longint rows_taken [PORTS];
   longint busy_cycles [PORTS];
@@ -849,6 +858,33 @@ module ptm_tb;
     return request;
   endfunction
 
+  // the newest tile row of octave 0 whose last row was written at least ROW_AGE cycles ago; a
+  // port starts its pass again from column 60p when that tile row changes and after column 60p+58
+  function automatic ptm_request phase_next(int p);
+    ptm_request request;
+    int tile;
+    tile = -1;
+    for (int t = 0; 8 * t + 7 < 4096; t++) begin
+      if (line_written_cycle[8 * t + 7] < 0 || line_written_cycle[8 * t + 7] > cycle - ROW_AGE)
+        break;
+      tile = t;
+    end
+    if (tile < 0)
+      return null;
+    if (phase_from < 0)
+      phase_from = cycle;
+    if (cycle < phase_from + p * phase_stagger)
+      return null;
+    if (tile != phase_row[p]) begin
+      phase_row[p] = tile;
+      sweep_index[p] = 0;
+    end
+    request = new(0, 60 * p + 2 * sweep_index[p], tile);
+    request.sweep = 1;
+    sweep_index[p] = (sweep_index[p] + 1) % 30;
+    return request;
+  endfunction
+
   function automatic void drive_request(int p);
     ptm_request request;
     if (request_fired[p]) begin
@@ -872,6 +908,8 @@ module ptm_tb;
           request = sweep_next(p);
         PORT_FOLLOW:
           request = follow_next(p);
+        PORT_PHASE:
+          request = phase_next(p);
         default: ;
       endcase
       if (request != null) begin
@@ -1719,6 +1757,80 @@ module ptm_tb;
         fail($sformatf("GRANT_%0d reads %0d after the sweep, expected %0d rows", p, grants, good_rows[p]));
     end
     check_status(32'h0F, 32'h1F);
+  endtask
+
+  // grant_sweep: the sustained four-port sweep with the input moved against the ports' passes.
+  // One frame of 64 lines at 120 words, the source holding +held beats (3 unless given) when the
+  // frame is offered and gaining one every second cycle. Every request of port p is for the newest
+  // tile row of octave 0 whose last row the block wrote at least ROW_AGE cycles earlier, from
+  // column 60p, 60p+2 and so on to 60p+58, starting again from 60p when that tile row changes; port
+  // p sends its first request p * +stagger cycles after port 0. The fewest grants of any port in
+  // 8 cycles after its first pass must reach +grant_floor (7 unless given). The cycle in which each
+  // row was written comes from the wrapper of tests/grant_sweep_tb.sv.
+  task automatic test_grant_sweep();
+    real rate;
+    real lowest;
+    real input_rate;
+    int held;
+    int grant_floor;
+    bit measured;
+    if (!$value$plusargs("stagger=%d", phase_stagger))
+      phase_stagger = 0;
+    if (!$value$plusargs("held=%d", held))
+      held = 3;
+    if (!$value$plusargs("grant_floor=%d", grant_floor))
+      grant_floor = 7;
+    $display("grant sweep: port p starts %0d p cycles after port 0, %0d beats held at the frame offer, floor %0d of 8",
+             phase_stagger, held, grant_floor);
+    configure(120, 64, 32'h1);
+    core_release();
+    stream_period = 2;
+    push_lines(120, 64, 1);
+    stream_tick = 0;
+    stream_made = held;
+    count_throttle = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      measure_start[p] = -1;
+      port_mode[p] = PORT_PHASE;
+    end
+    measuring = 1;
+    wait_stream_sent();
+    measuring = 0;
+    count_throttle = 0;
+    wait_quiet();
+    cycles(EVENT_DELAY + 100);
+
+    if (line_written_cycle[7] < 0)
+      fail("grant sweep: no row write cycle was given, so no request was sent (run inside tests/grant_sweep_tb.sv)");
+    lowest = 100.0;
+    measured = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (measure_start[p] < 0 || measured_cycles[p] < 1000) begin
+        fail($sformatf("port %0d: first pass not over in time (%0d cycles measured)", p, measured_cycles[p]));
+        measured = 0;
+        continue;
+      end
+      rate = 100.0 * real'(measured_rows[p]) / real'(measured_cycles[p]);
+      $display("port %0d: %0d rows in %0d cycles after its first pass, %0d error rows",
+               p, measured_rows[p], measured_cycles[p], error_rows[p]);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    if (measured) begin
+      $display("FIGURE grant_rate_pct %0.2f", lowest);
+      $display("FIGURE grant_min_of_8 %0d", grant_min_of_8);
+      if (grant_min_of_8 < grant_floor)
+        fail($sformatf("a port was granted %0d times in 8 cycles, fewer than %0d", grant_min_of_8, grant_floor));
+    end
+    if (input_beats < 1000) begin
+      fail($sformatf("input rate not measured: %0d beats after the first passes", input_beats));
+    end else begin
+      input_rate = 200.0 * real'(input_beats) / real'(input_last - input_first + 2 - input_held);
+      $display("FIGURE input_rate_pct %0.2f", input_rate);
+      if (input_rate < 98.0)
+        fail($sformatf("input rate %0.2f%% of one beat every second cycle, below 98%%", input_rate));
+    end
+    check_counters();
   endtask
 
   // Two ports take two windows each in the same cycle. Their banks never meet, so neither
@@ -3254,6 +3366,10 @@ module ptm_tb;
     request_fired = 0;
     port_flush = 0;
     rows_seen = 0;
+    phase_stagger = 0;
+    phase_from = -1;
+    for (int y = 0; y < 4096; y++)
+      line_written_cycle[y] = -1;
     release_pending = 0;
     release_ports = 0;
     core_judge = 0;
@@ -3299,6 +3415,7 @@ module ptm_tb;
       follow_idle[p] = 0;
       stall_left[p] = 0;
       sweep_index[p] = 0;
+      phase_row[p] = -1;
       rows_taken[p] = 0;
       busy_cycles[p] = 0;
       good_rows[p] = 0;
@@ -3392,6 +3509,10 @@ module ptm_tb;
       "framing": begin
         watchdog_cycles = 40000;
         test_framing();
+      end
+      "grant_sweep": begin
+        watchdog_cycles = 60000;
+        test_grant_sweep();
       end
       default:
         fail($sformatf("unknown test %s", test));
