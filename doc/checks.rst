@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-Sign-off measures most of the ptm block's targets. The scripts described here measure what it does not: the state of the control outputs after reset in four-state simulation, the shift path of every scan chain, the share of SLVT cells, and the core's start-up when the two configuration levels reach the register side an ``hclk`` edge apart. The starting utilization is held by the floorplan check, which is described in the floorplan document.
+Sign-off measures most of the ptm block's targets. The scripts described here measure what it does not: the state of the control outputs after reset in four-state simulation, the shift path of every scan chain, the share of SLVT cells, the core's start-up when the two configuration levels reach the register side an ``hclk`` edge apart, and the grants of the sustained sweep when the input is moved against the ports' passes. The starting utilization is held by the floorplan check, which is described in the floorplan document.
 
 Each check has a selftest that gives it a damaged input and passes only if the check fails on it for the right reason. A check that cannot run fails. A missing tool, file or chain report, a compilation error, a line of a log or report that it cannot parse, a run that stops early and a time-out all end in a failure, never in a pass.
 
@@ -33,8 +33,13 @@ Each check has a selftest that gives it a damaged input and passes only if the c
      - ``s_axis_tready`` and every ``rdN_req_ready`` high at most 24 ``clk`` cycles after ``rst_n`` rises, and every other check of the run passed, in both orders
      - ``make check-sync-skew``
      - ``make check-sync-skew-selftest``
+   * - grant sweep
+     - test ``grant_sweep`` of the testbench, 40 runs of the sustained sweep with the input moved against the ports' passes, in Verilator
+     - every port granted in at least ``GRANT_SWEEP_FLOOR`` of any 8 cycles after its first pass (7 in the base, the specification's limit; 5 in ECO A, its stated figure), the input taken at 98% or more, and every other check of the run passed
+     - ``make check-grant-sweep``
+     - ``make check-grant-sweep-selftest``
 
-None of these targets runs a stage of the flow. They read what the flow has left in ``build/ptm``, or the RTL alone, and write under ``build/fourstate``, ``build/scan``, ``build/slvt`` and ``build/sync_skew``.
+None of these targets runs a stage of the flow. They read what the flow has left in ``build/ptm``, or the RTL alone, and write under ``build/fourstate``, ``build/scan``, ``build/slvt``, ``build/sync_skew`` and ``build/grant_sweep``.
 
 Four-state reset
 ----------------
@@ -95,6 +100,17 @@ The wrapper reaches inside the design, which the sign-off testbench must not do,
 
 The selftest changes a copy of ``rtl/ptm_ahb_regs.sv`` so that a set is marked fresh only by ``config_want_sync``. With that level late, the first set after a reset is applied without ending the core's start-up, and the readies wait for a second handshake. The selftest passes only if the run with ``config_want_sync`` delayed fails on the 24-cycle limit and the run with ``config_alive_sync`` delayed passes.
 
+Grant sweep
+-----------
+
+The sustained sweep of the sign-off testbench (test ``workload``) carries each port's columns on across a change of tile row, so the four ports never start new passes together after one, and its input keeps one timing against the ports. Test ``grant_sweep`` moves the input against the ports' passes as the reference model's input sweep does (ECO A: write-starvation guard, Grant figures). It runs one frame of 64 lines at 960 pixels with ``CTRL`` 0x1 and every ``rdN_rsp_ready`` high. The source holds ``+held`` beats when the frame is offered, gains one every second cycle and offers what it holds back to back. Each request of port N is for octave 0 and the newest tile row whose last row the block wrote at least 20 cycles earlier, chosen afresh for every request, at columns 60N, 60N+2 and so on to 60N+58, starting again from 60N when the tile row changes and after 60N+58. Port N sends its first request N times ``+stagger`` cycles after port 0. After each port's first 30 windows the test counts the rows that the port takes in every 8 cycles, and the run fails when the fewest is below ``+grant_floor``. It also measures the grant rate and the input rate, as test ``workload`` does, and checks every response row against the pyramid of its stimulus.
+
+The cycle in which the block writes a row is not visible at the block's ports, and the ``ROWS`` registers report it only after a status handshake of tens of cycles. ``tests/grant_sweep_tb.sv`` therefore instantiates the testbench and, at every falling edge of ``clk``, records the cycle in which the block's own row count of octave 0 (the count that ``ROWS_O0`` reports) first includes each row. The testbench reads those cycles and reaches inside the design nowhere else, and test ``grant_sweep`` fails if no cycle was recorded. Like the synchronizer skew check, it runs beside sign-off on the RTL.
+
+``scripts/grant_sweep.sh`` builds the wrapper, the testbench and the RTL in Verilator as the synchronizer skew check does, and runs the test for every stagger from 0 to 7 and every held count from 0 to 4, four runs at a time. A run passes only on its ``BENCH PASS`` line with its three figures and a fewest-grants figure at or above the floor.
+
+The selftest builds an arbiter that misses the floor and passes only if the check fails on its grant figure. In the base it changes the arbiter so that the write path's entry 0 takes its bank before any read port in every cycle, which holds ports back for whole windows. In ECO A it changes the revision's arbiter so that the guard takes entry 0 whenever lanes ask for every offered bank, without regard to the ports that lost lately, which gives 4 of 8 against the revision's floor of 5.
+
 Results
 -------
 
@@ -131,3 +147,15 @@ Results
    * - synchronizer skew selftest
      - RTL with sets marked fresh by ``config_want_sync`` alone
      - fails as required, the readies late with ``config_want_sync`` delayed and in time with ``config_alive_sync`` delayed
+   * - grant sweep
+     - RTL, floor 7
+     - pass, 8 grants in every 8 cycles in all 40 runs, input taken at 99.91% or more (run M004)
+   * - grant sweep
+     - ECO A's RTL (``make grant-sweep-eco_a``), floor 5
+     - pass, 5 grants in the worst 8 cycles (1 or 3 held beats, stagger 0 or 1) and 6 in the other runs, lowest grant rate 99.21% (run M004)
+   * - grant sweep selftest
+     - RTL with the write path's entry 0 before every read port
+     - fails as required in all 40 runs, a port granted in none of some 8 cycles (run M004)
+   * - grant sweep selftest
+     - ECO A's RTL with entry 0 taken whenever lanes ask for every offered bank
+     - fails as required, 4 grants in 8 cycles with 1 or 3 held beats and stagger 4 (run M004)

@@ -25,8 +25,8 @@ The plan of the block was checked by working concrete cases through it and recom
    * - R3
      - Each lane's bank advances by one a row, so two ports collide at a phase difference of 0, 2 or 6, and also of 4 when their parent offsets differ. Worked from the start of the sweep, port 3 was granted 4 times in one 8-cycle window and 13 times in the first 24 cycles.
      - serious
-     - The model showed that no arbitration rule meets 7 of 8 with the plan's mapping: at a tile-row change a port's parent pair moved by four while its window pair stayed. Octave 0 now turns by four pairs in its second band half, so a window and its parent are always four pairs apart. The arbiter ranks a port that lost in the previous cycle first, with a rotating pointer among equals, and the write queue offers both banks of one pair. Base: 8 of 8 in the model. ECO A still misses in the model (4 of 8 when this was found, 5 of 8 with each of four readings of the guard in run M002, 4 of 8 with the guard as built once the sweep moves the input against the ports' passes in run M003) and stays open.
-     - model grant figures for the base and ECO A before the arbiter RTL, ``workload`` run (``grant_rate_pct``, ``grant_min_of_8``)
+     - The model showed that no arbitration rule meets 7 of 8 with the plan's mapping: at a tile-row change a port's parent pair moved by four while its window pair stayed. Octave 0 now turns by four pairs in its second band half, so a window and its parent are always four pairs apart. The arbiter ranks a port that lost in the previous cycle first, with a rotating pointer among equals, and the write queue offers both banks of one pair. Base: 8 of 8 in the model. ECO A misses: its guard as built gives 5 of 8 in the model's phase and input sweeps and in the testbench (run M004), and no reading of the guard tried in runs M002 to M004 reaches 7. It stays open.
+     - model grant figures for the base and ECO A before the arbiter RTL, ``workload`` run (``grant_rate_pct``, ``grant_min_of_8``), ``grant_sweep`` test with the input moved against the ports' passes (``make check-grant-sweep``)
    * - R4
      - The parent's band row was taken as (4 ``row`` + 4 + ``i``) mod 16. For ``row`` = 2 the parent lane read octave 1 row 12 instead of row 4, a stale or unwritten row, while the bank still matched modulo 8.
      - serious

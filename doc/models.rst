@@ -27,7 +27,7 @@ Stall model
 
 The model has two ports with a window lane and a parent lane each, four banks and the write path. Bank b has word parity b/2 and low bit b mod 2, so the banks form two pairs. The window lane reads low bit (p+i) mod 2 in row i of a window that starts at phase p, and the parent lane the other low bit, so the two lanes of a port never meet. The window lane reads either one bank or both banks of its pair, and the parent lane one bank. A window has 2 rows, the response queue 2 entries (the read pipeline is folded into it), and the write queue offers its two oldest entries, each for any bank.
 
-In every cycle the grant is computed from the registers: a port that lost in the previous cycle ranks first, otherwise the pointer decides, and a port is granted only when none of its banks is taken by a port ranked above it. The write path then takes entry 0 if its bank is free, else entry 1, and only the granted entry leaves the queue. The pointer moves past the highest-ranked port that was granted. A port that is not granted holds both lane request registers. A generator issues a row only while the response queue has a free entry counting the rows already issued, and the port takes a row in any cycle or none. With ECO A, after two consecutive cycles in which the write path had an entry and was not granted, the write path is served first in the next cycle. It takes entry 1 when a lane asks for entry 0's bank and none asks for entry 1's, and entry 0 otherwise (``GUARD_FREE_WORD``, the choice given in ECO A: write-starvation guard).
+In every cycle the grant is computed from the registers: a port that lost in the previous cycle ranks first, otherwise the pointer decides, and a port is granted only when none of its banks is taken by a port ranked above it. The write path then takes entry 0 if its bank is free, else entry 1, and only the granted entry leaves the queue. The pointer moves past the highest-ranked port that was granted. A port that is not granted holds both lane request registers. A generator issues a row only while the response queue has a free entry counting the rows already issued, and the port takes a row in any cycle or none. With ECO A, after two consecutive cycles in which the write path had an entry and was not granted, the write path is served first in the next cycle. It takes entry 1 when a lane asks for entry 0's bank and none asks for entry 1's (``GUARD_FREE_WORD``). When lanes ask for both banks it takes either entry, chosen freely in every such cycle (``GUARD_ANY_WORD``), so that the model covers the revision's choice by the ports that lost lately, which it does not track, and every other choice between the two words (ECO A: write-starvation guard). Otherwise it takes entry 0.
 
 Properties, asserted at every edge:
 
@@ -64,9 +64,9 @@ Run with ``make -C model all`` (rumur 2025.02.02, two threads). The seven runs o
      - 58 s
      - no error
    * - ``stall_eco_a``
-     - 100,058
-     - 3,463,282
-     - 69 s
+     - 105,574
+     - 7,218,324
+     - 130 s
      - no error
 
 Decisions

@@ -436,7 +436,7 @@ The drop is first checked on the placed database of the trial netlist and then i
 ECO provisions
 --------------
 
-ECO A (write-starvation guard) gives the write path priority in the cycle after two consecutive lost arbitrations. It adds a two-bit loss count and a priority override in the arbiter. The base goes without it until the image signal processor's worst-case burst is approved.
+ECO A (write-starvation guard) gives the write path priority in the cycle after two consecutive lost arbitrations. It adds a two-bit loss count, a loss age for each read port and a priority override in the arbiter. Where lanes ask for the bank of every offered word, the guard takes the word whose bank no port that lost in the seven cycles before asks for, and entry 0 if there is none (ECO A: write-starvation guard, Arbitration with the guard). The base goes without it until the image signal processor's worst-case burst is approved.
 
 ECO B (left-border clamp) lets a window that would cross the left edge of a stripe start at the edge. Each address generator clamps x, and the parent's x, to zero, and takes the halo hit and the pixel shift from the clamped coordinates. It belongs to the next stepping.
 
@@ -459,12 +459,12 @@ The specification and the reference model come before the RTL.
 Reference model
 ~~~~~~~~~~~~~~~
 
-A Python model (``model/ptm_model.py``) computes the pyramid, the bank mapping and the response to each request, and models arbitration cycle by cycle. It gives the grant figures of the sustained sweep for the base and for ECO A before the arbiter RTL is written. Its own checks run in CI. With the mapping and arbitration as built, ``python3 model/ptm_model.py --check`` gives the base 100.00% and 8 grants in the worst 8 cycles with the input taken at 99.99% of half its peak rate, and ECO A 97.85% and 5 (run M001). With ``--eco-a free --input-sweep`` the sweep also moves the input against the ports' passes, and the guard as built reaches 4 (run M003). The ECO A figure misses the limit of 7 and is open for that revision.
+A Python model (``model/ptm_model.py``) computes the pyramid, the bank mapping and the response to each request, and models arbitration cycle by cycle. It gives the grant figures of the sustained sweep for the base and for ECO A before the arbiter RTL is written. Its own checks run in CI. With the mapping and arbitration as built, ``python3 model/ptm_model.py --check`` gives the base 100.00% and 8 grants in the worst 8 cycles with the input taken at 99.99% of half its peak rate, and ECO A 99.19% and 5 (run M004). With ``--input-sweep`` the sweep also moves the input against the ports' passes, and ECO A reaches 98.92% and 5 (run M004). The testbench's ``grant_sweep`` test runs that sweep on the RTL (``make check-grant-sweep``) and gives the base 8 and ECO A 5 (run M004). The ECO A figure misses the limit of 7 and is open for that revision.
 
 Murphi models
 ~~~~~~~~~~~~~
 
-The band rule and the stall loop are model-checked with Rumur before their RTL is written. ``make model`` runs both outside CI, compiling the generated C with ``-O2 -mcx16``. Fields that are idle are left undefined to keep the state count down, and a model that runs past five minutes is cut down. With ``make -C model all`` (rumur 2025.02.02, two threads) the band model explores 1,749,342 states in 35 s, the stall model 64,890 states in 58 s, and the stall model with the ECO A guard as settled in run M002 100,058 states in 69 s, all without error. The models document gives what each model leaves out, the decisions that their writing forced (now in the interface document) and the counterexample of every rule, each of which is a testbench case.
+The band rule and the stall loop are model-checked with Rumur before their RTL is written. ``make model`` runs both outside CI, compiling the generated C with ``-O2 -mcx16``. Fields that are idle are left undefined to keep the state count down, and a model that runs past five minutes is cut down. With ``make -C model all`` (rumur 2025.02.02, two threads) the band model explores 1,749,342 states in 35 s, the stall model 64,890 states in 58 s, and the stall model with the ECO A guard, free to take either offered word where lanes ask for both, 105,574 states in 130 s (run M004), all without error. The models document gives what each model leaves out, the decisions that their writing forced (now in the interface document) and the counterexample of every rule, each of which is a testbench case.
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +531,8 @@ The self-checking top-level testbench (``tb/ptm_tb.sv``) is written from the int
 
 A port counts as granted in a cycle when all of its banks are granted, and the figures are taken over all cycles after each port's first pass. The testbench gives grant_rate_pct 100.00, grant_min_of_8 8 and input_rate_pct 99.98 (run F001).
 
+Beside these twelve runs, which are the sign-off testbench's, test ``grant_sweep`` runs the sustained sweep with the input moved against the ports' passes: the source holds 0 to 4 beats when the frame is offered, port N starts N times S cycles after port 0 for S from 0 to 7, and every request takes the newest tile row of octave 0 written at least 20 cycles earlier, with each port's pass starting again from its first column when that tile row changes. It needs the cycle in which the block writes each row, which a wrapper (``tests/grant_sweep_tb.sv``) reads from inside the design, so it runs as a project check on the RTL (``make check-grant-sweep``, Project checks). The base gives 8 grants in every 8 cycles in all 40 runs (run M004).
+
 Two mutants of the sign-off's mutant check survive the testbench, and neither can be caught at the ports:
 
 - In ``u_decimator``, ``c_has_octave3`` (the beat in stage c also has an octave 3 word) is read only by the clash term that holds back an octave 2 beat three cycles behind an octave 3 beat. A beat with an octave 2 word always has an octave 1 word, and a stage c beat with an octave 3 word always has an octave 2 word, so that term is covered by the term that holds back an octave 1 beat behind an octave 2 beat. A mutant that forces ``c_has_octave3`` low therefore changes neither ``s_axis_tready`` nor any register. A Yosys equivalence run of the unit against the mutant proves every output and register equal.
@@ -557,7 +559,7 @@ Base netlist freeze
 
 The base's netlist and database are frozen as of commit e8e64be, whose RTL and flow scripts ``make`` built in an empty build folder at 8 threads in run R011, and which sign-off passed in run V008. The final netlist has 82,790 standard cells, fill and taps aside, with 12,757 um2 of cell area, 8,359 hold cells and 18 SLVT cells, and the synthesized netlist 69,353 cells. Both ECO revisions start from that build's final database (``build/ptm/6_final.odb``, copied to ``start.odb`` of each revision). From here on the base's RTL, constraints and flow stage scripts stay as they are, and the revisions change only their own files (``eco/``, ``flow/revision.tcl``, ``flow/revision_route.tcl``, ``flow/revision_chains.tcl``, ``scripts/eco_patch.py`` and their sign-off configurations). It replaces the freeze at commit e172c2e (runs R010 and V007), since the register side was mended after that freeze.
 
-The freeze leaves out the synthesis hooks measured in run E002, which would have kept the grant decision and the request column as nets and kept apart the registers that the revisions need. Without them both change lists are over the 500-cell limit (run E003); the lists that pass sign-off's equivalence check add 4,340 cells (ECO B) and 6,886 (ECO A) (run T004).
+The freeze leaves out the synthesis hooks measured in run E002, which would have kept the grant decision and the request column as nets and kept apart the registers that the revisions need. Without them both change lists are over the 500-cell limit (run E003); the lists that pass sign-off's equivalence check add 4,340 cells (ECO B) and 6,886 (ECO A) (run T004). ECO A's list was made for its guard before the guard's word choice changed to spare the ports that lost lately (run M004), and no list has been made for the guard as it is now.
 
 One weakness of the RTL is known and is carried by the flow:
 

@@ -46,3 +46,4 @@ R011,2026-12-26,e8e64be,6_final,12.5,0,2.8,0,0,12757,82790,"base rebuilt with th
 V008,2026-12-26,e8e64be,signoff,12.5,0,2.8,,0,12757,82790,"sign-off of R011: SIGNOFF PASS ptm-base, 28 passed; slew SS 0 pins (worst 300.8 ps); own checks pass, synchronizer skew included"
 W002,2026-12-26,e8e64be,views,12.5,0,2.8,,,,,"make views on the R011 base: LEF, Liberty at SS, TT and FF each in a session of its own, netlist, GDS, SPEF, SDCs; func worst slacks equal V008 at every corner; port timing table generated"
 T007,2026-12-26,9096da9,revision stage,-16.8,-45.3,,0,,,,"ECO B started on the R011 base: change list 4,382 added cells, simulation agrees on build and fresh vectors; placement retry placed the one register that the first pass could not (DPL-0036); repair to -16.8 ps at SS, global route without overflow; stopped by the session end in the first round of its held route"
+M004,2026-12-26,96edd53,model,,,,,,,,"ECO A guard takes the word that no port that lost lately asks for: 5 of 8 in the phase sweep and in the input sweep widened to 150 runs with staggered starts (first built guard: 4), 98.92%; testbench grant_sweep, 40 runs: base 8, earlier guard 4, guard now 5; stall model with either offered word 105,574 states without error; pre-layout -24.7 ps from the lane requests (base -2.6)"

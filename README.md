@@ -29,7 +29,7 @@ Timing is the sign-off's, on the routed block with its own extraction, 5% derate
 | starting utilization | 46% | 45.99% (die 246.888 x 205.740 um) | V008 |
 | static IR drop | at most 3% per rail | VDD 1.66%, VSS 2.19% (at the southwest line memory), at 164.5 mW on the workload | V008 |
 | routing and DRC | no marker | routing, DRC and LVS pass | V008 |
-| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: on the R010 base the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A), and ECO B's list on the R011 base adds 4,382 (T007, not yet checked by sign-off); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes; the route now runs in a session of its own that keeps the held nets' wires, tried on a small stock design only (T006) and not yet on the block; ECO A repairs to -450.1 ps at SS before its route; ECO A gives 4 grants in the worst 8 cycles in the model once its sweep moves the input against the ports' passes (a port that loses to a forced write at a pass start loses again), and 5 in the testbench's workload run | T004 to T007, M003 |
+| ECO A and ECO B | at most 500 instances each, clock tree and macros frozen | over the limit: on the R010 base the change lists that pass sign-off's equivalence check before layout add 4,340 cells (ECO B) and 6,886 (ECO A), and ECO B's list on the R011 base adds 4,382 (T007, not yet checked by sign-off); ECO B repairs to +7.8 ps at SS before its route (T004) and its route of the changed nets alone, with every kept net held, reached 403 violations in seven passes; the route now runs in a session of its own that keeps the held nets' wires, tried on a small stock design only (T006) and not yet on the block; ECO A, with its guard before the word choice of run M004, repaired to -450.1 ps at SS before its route, and no list or layout has been made for its guard as it is now; ECO A gives 5 grants in the worst 8 cycles in the model's sweeps, in the testbench's grant sweep and in its workload run (a port that a forced write holds back at a pass start falls a row behind and meets the other ports) | T004 to T007, M004 |
 
 ## Documents
 
@@ -60,10 +60,11 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 |---|---|
 | `signoff run signoff/ptm.toml --only lock,design,bench,coverage,mutants` | testbench, coverage and mutants on the RTL |
 | `python3 model/ptm_model.py --check` | reference model self-checks and the sweep's grant figures |
-| `python3 model/ptm_model.py --eco-a free --input-sweep --jobs 4` | ECO A's grant figures with the input moved against the ports' passes (outside CI, about 75 s) |
+| `python3 model/ptm_model.py --input-sweep --jobs 4` | ECO A's grant figures with the input moved against the ports' passes (outside CI, about 90 s; `--eco-a` names another reading of the guard) |
 | `make synth floorplan place` | synthesis, floorplan and placement of the base |
 | `make model` | Murphi models (outside CI) |
-| `make check-floorplan check-fourstate check-scan-shift check-slvt check-sync-skew` | the project's own checks, each with a `-selftest` target that must see it fail (see `doc/checks.rst`) |
+| `make check-floorplan check-fourstate check-scan-shift check-slvt check-sync-skew check-grant-sweep` | the project's own checks, each with a `-selftest` target that must see it fail (see `doc/checks.rst`) |
+| `make grant-sweep-eco_a` | the grant sweep check on ECO A's patched RTL alone, in `build/eco_a_rtl` (`GRANT_SWEEP_SELFTEST=1` adds its selftest) |
 | `make cts` | clock tree and repair on the placed base |
 | `make grt route final gds` | global route, detailed route and fill, the final stage (its ECO repair round on by default, `ECO=0` leaves it out) and GDS |
 | `make images power-sources` | the routed picture for the run records, and the sign-off's supply feed points (both generated and committed) |
@@ -75,11 +76,11 @@ The ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`, and none of its files 
 | `make signoff-eco_a`, `make views-eco_b` | sign-off of a revision inside its copy (`signoff run signoff/ptm.toml -D variant=REVISION`) with its own checks, and its hand-off views |
 | `make views` | hand-off views of the final block in `build/ptm/views`: LEF, Liberty at SS, TT and FF, netlist, GDS, SPEF, the mode SDCs and the worst paths of each mode and corner |
 
-CI calls `.ci/run`. Build output goes to `build/`.
+CI calls `.ci/run`: sign-off's lock, design, bench, coverage and mutants checks on the RTL, the reference model's checks, the flow through global placement with early sign-off and the floorplan rules, and the grant sweep on ECO A's RTL (`make grant-sweep-eco_a`). Build output goes to `build/`.
 
 ## Status
 
-Closed: the specification, interface and microarchitecture documents, the design review (R1 to R26), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 runs, coverage 100%), the constraints of both modes, and the flow from synthesis to GDS (`make gds`) with the hand-off views (`make views`).
+Closed: the specification, interface and microarchitecture documents, the design review (R1 to R26), the reference model and both Murphi models, the RTL of every unit at full size, the testbench (12 sign-off runs, coverage 100%, and the `grant_sweep` test beside sign-off), the constraints of both modes, and the flow from synthesis to GDS (`make gds`) with the hand-off views (`make views`).
 
 Signed off: the base. Run V008 gave SIGNOFF PASS for `ptm-base` (28 checks passed) on the final database of run R011, which `make gds THREADS=8` built in an empty build folder from commit e8e64be, and the project's own checks passed on it (floorplan and chain rules, scan shift through all nine chains, four-state after reset on RTL and netlist, SLVT share, and the synchronizer skew check). Commit e8e64be is the second RTL change after freeze: the register side now drops its status snapshot while the core is in reset, so the status registers read zero from about 40 `clk` cycles after `rst_n` falls, and it decides the first set after a core reset from `config_alive_sync` alone, so a synchronizer that resolves one `hclk` edge late no longer costs a second handshake (see RTL freeze in the specification). The earlier base of commit e172c2e (runs R010 and V007) was signed off on the RTL before that change. The setup margin at SS is 12.5 ps and the hold margin at FF 2.8 ps. Not run: `signoff run --release` on the base.
 
@@ -89,6 +90,6 @@ ECO revisions: neither is signed off. Every revision run so far (E001 to T006) w
 
 ECO B's layout stage with that list (run T004) places its 4,340 cells, repairs from WNS -1,883.5 ps after the edit to +7.8 ps at SS with every register at its start cell and place and the clock tree untouched, and globally routes without overflow, rerouting 32 clock leaves, each of which gained a new register. T004's detailed route did not converge (5,084 violations after eight passes) because every net had guides and the router routed the whole block again over the kept wires (run T005). The stage now removes the kept nets' guides and holds the kept nets as special nets while the router runs, so that only the changed nets are routed: on ECO B's database before its route, the router's passes went from 11,449 violations to 354 in ten passes without touching a kept net (run T005). Left as ordinary routed nets without guides, kept nets were ripped up beside violations and stopped the router on their flip-flop pins (DRT-1231). In a session read from the `.odb`, the held route then crashed while the router wrote its access points back into the database (commit d5ff012), on the access points that the base's route had stored; with them removed the write-back completes, but it also removes the wires of every net, the held ones included, so the second round found only its own nets' wires and stopped (DRT-0218, run T005). Each detailed route of the stage now runs in an openroad session of its own, on a copy of the stage's database: there every held net's wire is detached from its net while the router runs and attached again after, and only the routed nets' wires are copied back into the stage's database. A second route in the same session stopped on DRT-0218, since the router reads the design only at its first route in a session. On a small stock design (the ASAP7 `gcd` of OpenROAD-flow-scripts) both rounds left every held wire exactly as it was and routed every changed net (run T006); the stage itself has not been run on the block since. ECO A's stage (run T005) places its 6,886 cells, repairs only to WNS -450.1 ps at SS, and stopped when the placer found no room for one repair buffer (DPL-0036); the placement now retries with wider windows, not yet run. Not yet run to the end: either revision's detailed route, GDS, views and sign-off. `make signoff` passes the base; for the revisions it runs the layout stages, which have not yet completed (in run T005 ECO B stopped in its second round of detailed routing and ECO A in its placement).
 
-ECO A (`eco/eco_a.patch`) misses the grant goal at 4 of 8 cycles against 7 in the reference model's input sweep, which moves the input against the ports' passes (run M003). When the tile row changes, the four ports start new passes in consecutive cycles, each reading up to three banks, and the forced write takes entry 0's bank from one of them. That port then loses again to a port that lost with it and to the next forced write. None of the six readings of the guard tried in the model reaches 7 (runs M002 and M003). The testbench's workload run, whose passes do not all start again at a change of tile row, gives 5 of 8. Its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; sign-off's equivalence check passes on its patched netlist before layout (run T004), and the rest of its sign-off is not run.
+ECO A (`eco/eco_a.patch`) misses the grant goal at 5 of 8 cycles against 7, in both sweeps of the reference model and in the testbench's `grant_sweep` test, which moves the input against the ports' passes (run M004). Where the ports start their passes within a few cycles of each other, each reads up to three banks, the write path loses until the guard forces it in, and a port that the forced write holds back falls a row behind the others and meets them on their banks, so a port can lose three cycles in 8. The guard takes the word whose bank no port that lost in the last seven cycles asks for, which keeps the forced write off a port that has just lost where the offered words allow it; none of the eight readings of the guard tried in the model reaches 7 (runs M002 to M004). `make check-grant-sweep` in the revision holds it to 5 in every run, and its rows in `signoff/pending` give the figure and cause for the bench, coverage, mutants and grant goals of `ptm-eco_a`. ECO A's change list and layout were made for its earlier guard (run T005), and none has been made for the guard as it is now. ECO B (`eco/eco_b.patch`) passes design, bench (16 items), coverage and mutants in its patched copy; sign-off's equivalence check passes on its patched netlist before layout (run T004), and the rest of its sign-off is not run.
 
 `make signoff` must be run with the same `THREADS` (8) and `ECO` as the stages it reuses: both are part of each stage's stamp, and another value rebuilds from that stage.
